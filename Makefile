@@ -93,8 +93,8 @@ ci-early: $(BUILD_DIR)/4_1_global.odb
 check-floorplan: $(BUILD_DIR)/4_place.odb
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
-# The check must fail on a placed database with one macro turned and the
-# band A clock pad swapped with its frame pad.
+# The check must fail on the globally placed database with one macro
+# turned and the band A clock pad swapped with its frame pad.
 check-floorplan-bad: $(BUILD_DIR)/4_1_global.odb
 	$(OPENROAD) tests/cases/floorplan_bad/break.tcl > $(LOGS)/floorplan_bad.log 2>&1
 	@if CHECK_DB=$(BUILD_DIR)/floorplan_bad.odb $(OPENROAD) flow/check_floorplan.tcl \
