@@ -21,16 +21,21 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
 SETUP := flow/kit.tcl flow/lib.tcl flow/setup.tcl
 
-.PHONY: all synth floorplan pdn global place ci ci-signoff ci-flow ci-floorplan \
-	ci-early check-floorplan check-floorplan-bad picture clean FORCE
+.PHONY: all synth floorplan pdn global place cts grt route final ci ci-signoff ci-flow ci-floorplan \
+	ci-early check-floorplan check-floorplan-bad check-layout check-layout-bad \
+	check-current signoff picture clean FORCE
 
-all: place
+all: final
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 global: $(BUILD_DIR)/4_1_global.odb
 place: $(BUILD_DIR)/4_place.odb $(REPORTS)/4_place_timing.rpt
+cts: $(BUILD_DIR)/5_1_cts.odb
+grt: $(BUILD_DIR)/5_2_grt.odb
+route: $(BUILD_DIR)/5_3_route.odb
+final: $(BUILD_DIR)/6_final.odb
 
 $(LOGS) $(REPORTS) $(STAMPS):
 	@mkdir -p $@
@@ -49,6 +54,10 @@ $(eval $(call stamp,floorplan,$(BUILD_DIR)/1_synth.v $(SETUP) flow/floorplan.tcl
 $(eval $(call stamp,pdn,$(BUILD_DIR)/2_floorplan.odb $(SETUP) flow/pdn.tcl,))
 $(eval $(call stamp,global,$(BUILD_DIR)/3_pdn.odb $(SETUP) $(SDC) flow/place.tcl flow/scan_stitch.tcl,threads $(THREADS)))
 $(eval $(call stamp,place,$(BUILD_DIR)/4_1_global.odb $(SETUP) $(SDC) flow/place.tcl,threads $(THREADS)))
+$(eval $(call stamp,cts,$(BUILD_DIR)/4_place.odb $(SETUP) $(SDC) flow/cts.tcl flow/cts_shift.tcl flow/spares.tcl,threads $(THREADS)))
+$(eval $(call stamp,grt,$(BUILD_DIR)/5_1_cts.odb $(SETUP) $(SDC) flow/global_route.tcl,threads $(THREADS)))
+$(eval $(call stamp,route,$(BUILD_DIR)/5_2_grt.odb $(SETUP) $(SDC) flow/route.tcl,threads $(THREADS)))
+$(eval $(call stamp,final,$(BUILD_DIR)/5_3_route.odb $(SETUP) $(SDC) flow/final.tcl,))
 $(eval $(call stamp,place_timing,$(BUILD_DIR)/4_place.odb flow/kit.tcl $(SDC) flow/report_timing.tcl,))
 $(eval $(call stamp,picture,$(BUILD_DIR)/4_place.odb flow/picture.tcl,))
 
@@ -70,6 +79,39 @@ $(BUILD_DIR)/4_place.odb: $(STAMPS)/place.sha | $(LOGS) $(REPORTS)
 $(REPORTS)/4_place_timing.rpt: $(STAMPS)/place_timing.sha | $(REPORTS)
 	ODB=$(BUILD_DIR)/4_place.odb $(OPENROAD) flow/report_timing.tcl > $@ 2>&1 || (tail -20 $@; false)
 
+$(BUILD_DIR)/5_1_cts.odb: $(STAMPS)/cts.sha | $(LOGS) $(REPORTS)
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/5_1_cts.log 2>&1 || (tail -20 $(LOGS)/5_1_cts.log; false)
+	$(OPENROAD) flow/cts_shift.tcl > $(LOGS)/5_1_cts_shift.log 2>&1 || (tail -20 $(LOGS)/5_1_cts_shift.log; false)
+
+$(BUILD_DIR)/5_2_grt.odb: $(STAMPS)/grt.sha | $(LOGS) $(REPORTS)
+	$(OPENROAD) flow/global_route.tcl > $(LOGS)/5_2_grt.log 2>&1 || (tail -20 $(LOGS)/5_2_grt.log; false)
+
+$(BUILD_DIR)/5_3_route.odb: $(STAMPS)/route.sha | $(LOGS) $(REPORTS)
+	$(OPENROAD) flow/route.tcl > $(LOGS)/5_3_route.log 2>&1 || (tail -20 $(LOGS)/5_3_route.log; false)
+
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha | $(LOGS) $(REPORTS)
+	$(OPENROAD) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; false)
+
+# the project's own checks on the final database
+check-layout: $(BUILD_DIR)/6_final.odb
+	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) checks/layout.tcl 2>&1 | tee $(LOGS)/check_layout.log
+
+# The layout check must fail on a final database with a pad swapped, a
+# supply pad gone, spare groups deleted and broken, and a blockage.
+check-layout-bad: $(BUILD_DIR)/6_final.odb
+	LAYOUT_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) tests/cases/layout_bad/break.tcl > $(LOGS)/layout_bad.log 2>&1
+	@if CHECK_DB=$(BUILD_DIR)/layout_bad.odb $(OPENROAD) checks/layout.tcl \
+	    2>&1 | tee $(LOGS)/check_layout_bad.log; then \
+	  echo "check-layout-bad: the check passed a broken layout"; false; \
+	else \
+	  grep -q '^layout: FAIL' $(LOGS)/check_layout_bad.log && echo "check-layout-bad: failed as expected"; \
+	fi
+
+# grid current density from the sign-off run's IR results
+SIGNOFF_OUT := build/signoff/guillemot
+check-current:
+	python3 checks/current_density.py --db $(BUILD_DIR)/6_final.odb $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv 2>&1 | tee $(LOGS)/check_current.log
+
 # CI: the flow through global placement, which fails on the flow checks,
 # the floor-plan check on that database, and sign-off's own groups
 ci: ci-signoff ci-flow ci-floorplan ci-early
@@ -78,7 +120,7 @@ ci: ci-signoff ci-flow ci-floorplan ci-early
 CI_CORES ?= 10
 
 ci-signoff:
-	signoff run signoff/guillemot.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(BUILD_DIR)/signoff/ci
+	signoff run signoff/guillemot.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD_DIR)/signoff/ci
 
 ci-flow: $(BUILD_DIR)/4_1_global.odb
 	@cat $(REPORTS)/4_1_global_checks.rpt

@@ -13,9 +13,10 @@ if {$step eq "global"} {
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# the functional mode's constraints, with what they fail to find
+# The flow's constraints leave scan_en free, so that repair buffers its
+# net and times the shift paths. They are kept with what they fail to find.
 sta::redirect_string_begin
-read_sdc constraints/func.sdc
+read_sdc constraints/flow.sdc
 set sdc_messages [sta::redirect_string_end]
 puts -nonewline $sdc_messages
 

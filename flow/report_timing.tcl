@@ -1,29 +1,49 @@
-# openroad -exit flow/report_timing.tcl, with ODB naming a placed database;
-# reads flow/kit.tcl and constraints/func.sdc (derates and uncertainty come
-# with it); prints WNS, TNS, the worst setup paths and the failing endpoints
-# of each unit, at the slow corner
+# openroad -exit flow/report_timing.tcl, with ODB naming a database; MODE
+# (func), CORNER (slow) and DELAY (max, or min for hold) choose the view.
+# Prints WNS, TNS, the worst paths and the failing endpoints of each unit.
 
 source flow/kit.tcl
 
-foreach lib $libs(slow) {
+set mode func
+set corner slow
+set delay max
+foreach name {mode corner delay} {
+  if {[info exists ::env([string toupper $name])]} {
+    set $name $::env([string toupper $name])
+  }
+}
+
+foreach lib $libs($corner) {
   read_liberty $lib
 }
 read_db $::env(ODB)
-read_sdc constraints/func.sdc
 
-# placement parasitics
+# Once the tree is built the clocks are propagated, and routed wires give
+# the parasitics where they exist.
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {[llength [get_cells -quiet clkbuf_*]] > 0} {
+  set ::clock_tree_built 1
+}
+read_sdc constraints/$mode.sdc
+if {[info exists ::clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}
+if {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
-puts "WNS [format %.3f [worst_slack -max]] ns"
-puts "TNS [format %.3f [total_negative_slack -max]] ns"
+puts "mode $mode, corner $corner, [expr {$delay eq "max" ? "setup" : "hold"}]"
+puts "WNS [format %.3f [worst_slack -$delay]] ns"
+puts "TNS [format %.3f [total_negative_slack -$delay]] ns"
 
 # worst paths, one for each endpoint, over every path group
 set path_count 10
 if {[info exists ::env(PATHS)]} {
   set path_count $::env(PATHS)
 }
-set ends [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1]
+set ends [find_timing_paths -path_delay $delay -group_path_count $path_count -endpoint_path_count 1]
 set rows {}
 foreach end $ends {
   set start [get_property $end startpoint]
@@ -44,7 +64,7 @@ foreach row [lrange [lsort -real -index 0 $rows] 0 [expr {$path_count - 1}]] {
 # failing endpoints by unit
 set unit_worst {}
 set unit_count {}
-set failing [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+set failing [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
 foreach end $failing {
   set name [get_full_name [get_property $end endpoint]]
   set parts [split [lindex [split $name /] 0] .]

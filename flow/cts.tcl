@@ -1,0 +1,170 @@
+# Hold is repaired here, so both corners are loaded.
+set corners_used {slow fast}
+source flow/setup.tcl
+
+read_db $build_dir/4_place.odb
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+read_sdc constraints/flow.sdc
+
+set block [ord::get_db_block]
+
+# the net at the top of a clock tree: followed up through buffers and
+# inverters, the tree's own and its wire repeaters, to a net that no such
+# cell drives
+proc clock_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $net
+    }
+    set net [$input getNet]
+  }
+}
+
+# spare-cell groups, legalized with the rest
+source flow/spares.tcl
+detailed_placement
+
+# The tree builder gives the memories a tree of their own, which clocked
+# them about 1.7 ns ahead of the registers in a trial. Their clock pins are
+# taken off before the tree is built and hung on the register tree after.
+set memory_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend memory_clock_pins [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+
+# The clk pad stands at the north end of the spine, so the trunk runs down
+# the passages between the macro rows. Leaves take at most eight sinks
+# because of the library's fanout limit, which binds clock nets too.
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 \
+  -repair_clock_nets
+
+# Each memory gets a buffer of its own beside its clock pins, driven from
+# the net that feeds the nearest leaf buffer of its clock, so that it sits
+# at the registers' depth.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set memory_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pins {}
+  set source_net ""
+  foreach entry $memory_clock_pins {
+    lassign $entry iterm net
+    if {[$iterm getInst] eq $inst} {
+      lappend pins $iterm
+      set source_net $net
+    }
+  }
+  if {$pins eq ""} {
+    continue
+  }
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+
+  # leaf buffers of this clock: cells named clkbuf_leaf_* whose input net
+  # traces back to the memory's old clock net through the tree
+  set best ""
+  set best_distance 0
+  foreach leaf [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$leaf getName]]} {
+      continue
+    }
+    set input_net [[$leaf findITerm A] getNet]
+    if {[clock_root $input_net] ne [clock_root $source_net]} {
+      continue
+    }
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf buffer of the memory clock [$source_net getName] for [$inst getName]"
+  }
+
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_[incr memory_count]]
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  set clearance [expr {($halo eq "NULL" ? 0 : [$halo yMin]) + [dbu 2.0]}]
+  if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+    $buffer setLocation $pin_x [expr {[$box yMin] - $clearance}]
+  } else {
+    $buffer setLocation $pin_x [expr {[$box yMax] + $clearance}]
+  }
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set clock_net [odb::dbNet_create $block clknet_memory_$memory_count]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm X] connect $clock_net
+  foreach iterm $pins {
+    $iterm connect $clock_net
+  }
+}
+puts "memory clock buffers: $memory_count"
+global_connect
+detailed_placement
+set_propagated_clock [all_clocks]
+
+# Port budgets follow the tree, so the constraints are read again with the
+# clocks propagated.
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+detailed_placement
+
+set report [open $build_dir/reports/5_1_cts.rpt w]
+puts $report [format "after the tree: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+sta::redirect_string_begin
+report_clock_skew
+report_clock_min_period
+puts $report [sta::redirect_string_end]
+
+# setup first, then hold with a small margin at both corners; the macro
+# inputs need the most hold delay at the fast corner
+estimate_parasitics -placement
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+puts $report [format "after repair: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+puts $report [format "cell area %.0f um2, free core area %.0f um2, utilization %.1f%%" \
+  [cell_area] [free_core_area] [expr {100.0 * [cell_area] / [free_core_area]}]]
+close $report
+
+write_db $build_dir/5_1_cts_func.odb

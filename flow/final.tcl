@@ -1,0 +1,44 @@
+set corners_used {slow fast}
+source flow/setup.tcl
+
+read_db $build_dir/5_3_route.odb
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+
+# plain fill in the gaps that decap left, since it has no Metal1 to break
+# spacing to the finished wires
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
+write_sdc $build_dir/6_final.sdc
+
+# the spare-cell map, with the positions as routed
+set spare_map [open $build_dir/spare_cells.tsv w]
+puts $spare_map "group\tinstance\tmaster\tx\ty"
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^spare_([^_]+)_} [$inst getName] -> group]} {
+    lassign [$inst getLocation] x y
+    puts $spare_map [format "%s\t%s\t%s\t%.2f\t%.2f" $group [$inst getName] [[$inst getMaster] getName] [um $x] [um $y]]
+  }
+}
+close $spare_map
+
+# hand-off parasitics and the flow's own timing summary
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+
+set report [open $build_dir/reports/6_final.rpt w]
+puts $report [format "extracted: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+puts $report [format "cell area %.0f um2, free core area %.0f um2, utilization %.1f%%" \
+  [cell_area] [free_core_area] [expr {100.0 * [cell_area] / [free_core_area]}]]
+close $report
