@@ -23,7 +23,7 @@ SETUP := flow/kit.tcl flow/lib.tcl flow/setup.tcl
 
 .PHONY: all synth floorplan pdn global place cts grt route final ci ci-signoff ci-flow ci-floorplan \
 	ci-early check-floorplan check-floorplan-bad check-layout check-layout-bad \
-	check-current signoff picture clean FORCE
+	check-current check-scan check-four-state check-sim-bad signoff picture clean FORCE
 
 all: final
 
@@ -107,10 +107,47 @@ check-layout-bad: $(BUILD_DIR)/6_final.odb
 	  grep -q '^layout: FAIL' $(LOGS)/check_layout_bad.log && echo "check-layout-bad: failed as expected"; \
 	fi
 
+# gate-level simulations of the final netlist
+CHECKS := $(BUILD_DIR)/checks
+check-scan: $(BUILD_DIR)/6_final.odb
+	python3 checks/scan_shift.py --netlist $(BUILD_DIR)/6_final.v --chains $(BUILD_DIR)/scan_chains.tsv \
+	  --work-dir $(CHECKS)/scan_shift 2>&1 | tee $(LOGS)/check_scan.log
+
+check-four-state: $(BUILD_DIR)/6_final.odb
+	python3 checks/four_state.py --netlist $(BUILD_DIR)/6_final.v --work-dir $(CHECKS)/four_state \
+	  2>&1 | tee $(LOGS)/check_four_state.log
+
+# Both must fail on a broken copy of the final netlist: two chains crossed,
+# and the reset pin of the fe_en_a flop left open.
+check-sim-bad: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(CHECKS)
+	python3 tests/cases/scan_broken/break_netlist.py $(BUILD_DIR)/6_final.v $(BUILD_DIR)/scan_chains.tsv \
+	  $(CHECKS)/scan_cross.v --fault cross
+	@if python3 checks/scan_shift.py --netlist $(CHECKS)/scan_cross.v --chains $(BUILD_DIR)/scan_chains.tsv \
+	    --work-dir $(CHECKS)/scan_bad 2>&1 | tee $(LOGS)/check_scan_bad.log; then \
+	  echo "check-sim-bad: the scan check passed crossed chains"; false; fi
+	python3 tests/cases/reset_cut/cut_reset.py $(BUILD_DIR)/6_final.v $(CHECKS)/reset_cut.v
+	@if python3 checks/four_state.py --netlist $(CHECKS)/reset_cut.v --work-dir $(CHECKS)/four_state_bad \
+	    2>&1 | tee $(LOGS)/check_four_state_bad.log; then \
+	  echo "check-sim-bad: the four-state check passed a cut reset"; false; fi
+	@echo "check-sim-bad: both checks failed as expected"
+
 # grid current density from the sign-off run's IR results
 SIGNOFF_OUT := build/signoff/guillemot
 check-current:
 	python3 checks/current_density.py --db $(BUILD_DIR)/6_final.odb $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv 2>&1 | tee $(LOGS)/check_current.log
+
+# The whole sign-off run and the project's own checks. Every part runs,
+# and the target fails when any of them failed.
+SIGNOFF_CORES ?= 8
+OWN_CHECKS := check-layout check-layout-bad check-scan check-four-state check-sim-bad check-current
+signoff: $(BUILD_DIR)/6_final.gds
+	@status=0; \
+	signoff run signoff/guillemot.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
 
 # CI: the flow through global placement, which fails on the flow checks,
 # the floor-plan check on that database, and sign-off's own groups

@@ -25,7 +25,8 @@ proc reaches {net iterm} {
         return 1
       }
       set master [[[$load getInst] getMaster] getName]
-      if {[$load isInputSignal] && [regexp {^sg13g2_(buf|dlygate|dllrq)} $master]} {
+      set gate [string match scan_out_gate_* [[$load getInst] getName]]
+      if {[$load isInputSignal] && ([regexp {^sg13g2_(buf|dlygate|dllrq)} $master] || $gate)} {
         lappend nets [[[$load getInst] getFirstOutput] getNet]
       }
     }

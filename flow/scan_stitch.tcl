@@ -208,6 +208,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # stitching
 set tie_master [$db findMaster [lindex $tie_high 0]]
 set latch_master [$db findMaster $lockup_latch]
+set gate_master [$db findMaster sg13g2_and2_1]
+set test_mode_net [[pad_pin $block test_mode p2c] getNet]
 set chain_map [open $::env(BUILD_DIR)/scan_chains.tsv w]
 puts $chain_map "chain\torder\tflop\tclock"
 set lockups 0
@@ -250,11 +252,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # the tail replaces the tie that held scan_out low
+  # The tail reaches scan_out through an AND with test_mode, so that the
+  # pad stays low in the functional mode instead of following a datapath
+  # flop that no reset clears.
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  [$gate findITerm A] connect $previous_net
+  [$gate findITerm B] connect $test_mode_net
+  set gated_net [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm X] connect $gated_net
+  $gate setLocation {*}[$previous getLocation]
+  $gate setPlacementStatus PLACED
+
+  # the gate replaces the tie that held scan_out low
   set out_pin [pad_pin $block scan_out\[$chain\] c2p]
   set old_net [$out_pin getNet]
   $out_pin disconnect
-  $out_pin connect $previous_net
+  $out_pin connect $gated_net
   if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
     set driver [[lindex [$old_net getITerms] 0] getInst]
     if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
