@@ -21,7 +21,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
 SETUP := flow/kit.tcl flow/lib.tcl flow/setup.tcl
 
-.PHONY: all synth floorplan pdn global place cts grt route final ci ci-signoff ci-flow ci-floorplan \
+.PHONY: all synth floorplan pdn global place cts grt route closing final ci ci-signoff ci-flow ci-floorplan \
 	ci-early check-floorplan check-floorplan-bad check-layout check-layout-bad \
 	check-current check-scan check-four-state check-sim-bad signoff picture clean FORCE
 
@@ -35,6 +35,7 @@ place: $(BUILD_DIR)/4_place.odb $(REPORTS)/4_place_timing.rpt
 cts: $(BUILD_DIR)/5_1_cts.odb
 grt: $(BUILD_DIR)/5_2_grt.odb
 route: $(BUILD_DIR)/5_3_route.odb
+closing: $(BUILD_DIR)/5_4_closing.odb
 final: $(BUILD_DIR)/6_final.odb
 
 $(LOGS) $(REPORTS) $(STAMPS):
@@ -57,7 +58,8 @@ $(eval $(call stamp,place,$(BUILD_DIR)/4_1_global.odb $(SETUP) $(SDC) flow/place
 $(eval $(call stamp,cts,$(BUILD_DIR)/4_place.odb $(SETUP) $(SDC) flow/cts.tcl flow/cts_shift.tcl flow/spares.tcl,threads $(THREADS)))
 $(eval $(call stamp,grt,$(BUILD_DIR)/5_1_cts.odb $(SETUP) $(SDC) flow/global_route.tcl,threads $(THREADS)))
 $(eval $(call stamp,route,$(BUILD_DIR)/5_2_grt.odb $(SETUP) $(SDC) flow/route.tcl,threads $(THREADS)))
-$(eval $(call stamp,final,$(BUILD_DIR)/5_3_route.odb $(SETUP) $(SDC) flow/final.tcl,))
+$(eval $(call stamp,closing,$(BUILD_DIR)/5_3_route.odb $(SETUP) $(SDC) flow/closing.tcl,threads $(THREADS)))
+$(eval $(call stamp,final,$(BUILD_DIR)/5_4_closing.odb $(SETUP) $(SDC) flow/final.tcl,))
 $(eval $(call stamp,place_timing,$(BUILD_DIR)/4_place.odb flow/kit.tcl $(SDC) flow/report_timing.tcl,))
 $(eval $(call stamp,picture,$(BUILD_DIR)/4_place.odb flow/picture.tcl,))
 
@@ -88,6 +90,9 @@ $(BUILD_DIR)/5_2_grt.odb: $(STAMPS)/grt.sha | $(LOGS) $(REPORTS)
 
 $(BUILD_DIR)/5_3_route.odb: $(STAMPS)/route.sha | $(LOGS) $(REPORTS)
 	$(OPENROAD) flow/route.tcl > $(LOGS)/5_3_route.log 2>&1 || (tail -20 $(LOGS)/5_3_route.log; false)
+
+$(BUILD_DIR)/5_4_closing.odb: $(STAMPS)/closing.sha | $(LOGS) $(REPORTS)
+	$(OPENROAD) flow/closing.tcl > $(LOGS)/5_4_closing.log 2>&1 || (tail -20 $(LOGS)/5_4_closing.log; false)
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha | $(LOGS) $(REPORTS)
 	$(OPENROAD) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; false)

@@ -495,3 +495,50 @@ Signals route on Metal1 to Metal5. The grid is a core ring and straps on
 TopMetal1 (vertical) and TopMetal2 (horizontal), fed only from the twelve core
 supply pads, with Metal1 follow-pin rails and Metal5 straps over every macro
 tied to TopMetal1.
+
+Clock trees
+-----------
+
+Each clock has one tree from its pad, or from its test clock mux for
+``rf_a_clk``, ``rf_b_clk`` and ``spi_sck``. The ``clk`` pad stands at the north
+end of the spine, so the trunk enters the core there. Leaf buffers drive at
+most eight sinks, because the library's fanout limit of 8 binds clock nets
+too. The memories' clock pins are taken off the net before the tree is
+built and hung on it afterwards, each memory on a buffer of its own driven
+from the net that feeds the nearest leaf buffer. The memories then sit at the
+registers' depth of the tree, where the tree builder would have given them
+a shorter tree of their own.
+
+After the tree the constraints are read again with propagated clocks, setup
+and hold are repaired at the slow and fast corners with the flow
+constraints, and hold is repaired once more in mode shift at the fast
+corner. In that mode every domain runs from the ``clk`` pad, so paths between
+domains get hold checks that the functional view leaves out. The macro data
+inputs need the most hold delay (design review R12).
+
+Spare cells
+-----------
+
+Groups of spare cells are placed after global placement for the metal-only
+ECO. A group holds two NAND2, a NAND3, two NOR2, two inverters, an XNOR2, a
+MUX2, an A21OI, an O21AI, a BUF2 and two ``sg13g2_dfrbpq_1`` flops, enough for
+an address compare, a select between an old and a new field value and a new
+or retimed register bit. Every input is tied (flop resets high, all else low),
+so a spare flop has no clock and stays off the tree. Groups stand on a grid
+of about 143 um over the rows, with extra groups where a row would otherwise
+be more than 200 um from one, and make about 2% of the instances. The map of
+spare cells (``spare_cells.tsv``) is written with the final database.
+
+Routing and finishing
+---------------------
+
+Signals and clocks route on Metal2 to Metal5, with Metal1 used inside the
+cells only. Global routing runs with the capacity of Metal2 reduced by 65%,
+Metal3 by 50% and Metal4 and Metal5 by 15%, and must end without overflow
+before detailed routing starts. The memories' LEF views carry no antenna
+figures, so every memory input gets an antenna diode beside its pin, and
+every gate that a memory output drives gets one beside it. The router's
+antenna repair covers the rest. Decap cells fill the free rows before
+detailed routing, which keeps Metal1 clear of them, and plain fill takes the
+gaps narrower than a decap cell. The GDS adds the seal ring and
+metal and active fill to the density rules in the top cell.

@@ -1,15 +1,12 @@
 set corners_used {slow fast}
 source flow/setup.tcl
 
-read_db $build_dir/5_3_route.odb
+read_db $build_dir/5_4_closing.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
 
-# plain fill in the gaps that decap left, since it has no Metal1 to break
-# spacing to the finished wires
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 

@@ -74,12 +74,24 @@ sta::redirect_file_begin $build_dir/reports/5_2_grt_congestion.rpt
 global_route -congestion_iterations 100 -verbose
 sta::redirect_file_end
 
+# Setup is repaired on the routed wires: after the tree the channelizer
+# accumulators, the energy slot counters and the tracker queue missed by
+# up to 1 ns at global route, against -0.007 ns on placement estimates.
+# Hold waits for the closing round: on global-route parasitics every hold
+# buffer routes the whole design again, and 84 endpoints took over half an
+# hour without finishing.
+estimate_parasitics -global_routing
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 
 # Decap fills the free rows now, because the router then keeps Metal1
-# clear of it. The narrow gaps left get plain fill after routing.
-filler_placement {sg13g2_decap_8 sg13g2_decap_4}
+# clear of it, and plain fill takes the gaps narrower than a decap cell.
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
 estimate_parasitics -global_routing

@@ -7,10 +7,9 @@ set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 detailed_route \
-  -bottom_routing_layer Metal2 \
-  -top_routing_layer Metal5 \
   -output_drc $build_dir/reports/5_3_route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1

@@ -1,6 +1,10 @@
 include = "signoff/guillemot.limits.toml"
 design = "design.json"
 
+# a flat 3 mm die with 90,000 instances: every tool gets three times its
+# usual time
+patience = 3
+
 [files]
 synth = "build/guillemot/1_synth.v"
 odb = "build/guillemot/6_final.odb"
