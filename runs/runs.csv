@@ -4,3 +4,5 @@ r02,bd64caa,placement,8,,1.265,-5.825,-1273.9,,0,,r02_first_placement.rst
 r03,bd5b352,placement (stopped),8,,,,,,,,r04_placement.rst
 r04,bd5b352,placement,8,64996,1.264,-3.131,-1860.8,,0,,r04_placement.rst
 r05,295e527,placement,8,64996,1.264,-0.131,-0.225,,0,,r05_placement_repair.rst
+r06,8a37eb2,placement,8,,1.278,-0.126,-0.243,,0,,r06_scan_enable.rst
+r07,45f389b,global route,8,,1.386,-0.105,-0.111,-0.238,0,,r07_clock_tree.rst
