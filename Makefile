@@ -21,11 +21,11 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
 SETUP := flow/kit.tcl flow/lib.tcl flow/setup.tcl
 
-.PHONY: all synth floorplan pdn global place cts grt route closing final ci ci-signoff ci-flow ci-floorplan \
+.PHONY: all synth floorplan pdn global place cts grt route closing final gds ci ci-signoff ci-flow ci-floorplan \
 	ci-early check-floorplan check-floorplan-bad check-layout check-layout-bad \
 	check-current check-scan check-four-state check-sim-bad signoff picture clean FORCE
 
-all: final
+all: gds
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -37,6 +37,7 @@ grt: $(BUILD_DIR)/5_2_grt.odb
 route: $(BUILD_DIR)/5_3_route.odb
 closing: $(BUILD_DIR)/5_4_closing.odb
 final: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
 
 $(LOGS) $(REPORTS) $(STAMPS):
 	@mkdir -p $@
@@ -59,9 +60,10 @@ $(eval $(call stamp,cts,$(BUILD_DIR)/4_place.odb $(SETUP) $(SDC) flow/cts.tcl fl
 $(eval $(call stamp,grt,$(BUILD_DIR)/5_1_cts.odb $(SETUP) $(SDC) flow/global_route.tcl,threads $(THREADS)))
 $(eval $(call stamp,route,$(BUILD_DIR)/5_2_grt.odb $(SETUP) $(SDC) flow/route.tcl,threads $(THREADS)))
 $(eval $(call stamp,closing,$(BUILD_DIR)/5_3_route.odb $(SETUP) $(SDC) flow/closing.tcl,threads $(THREADS)))
-$(eval $(call stamp,final,$(BUILD_DIR)/5_4_closing.odb $(SETUP) $(SDC) flow/final.tcl,))
+$(eval $(call stamp,final,$(BUILD_DIR)/5_3_route.odb $(SETUP) $(SDC) flow/final.tcl,))
+$(eval $(call stamp,gds,$(BUILD_DIR)/6_final.odb flow/gds.py flow/kit.tcl,))
 $(eval $(call stamp,place_timing,$(BUILD_DIR)/4_place.odb flow/kit.tcl $(SDC) flow/report_timing.tcl,))
-$(eval $(call stamp,picture,$(BUILD_DIR)/4_place.odb flow/picture.tcl,))
+$(eval $(call stamp,picture,$(BUILD_DIR)/6_final.odb flow/picture.tcl,))
 
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha | $(LOGS)
 	yosys -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; false)
@@ -91,11 +93,19 @@ $(BUILD_DIR)/5_2_grt.odb: $(STAMPS)/grt.sha | $(LOGS) $(REPORTS)
 $(BUILD_DIR)/5_3_route.odb: $(STAMPS)/route.sha | $(LOGS) $(REPORTS)
 	$(OPENROAD) flow/route.tcl > $(LOGS)/5_3_route.log 2>&1 || (tail -20 $(LOGS)/5_3_route.log; false)
 
+# The closing round is kept out of the chain to the final database for now:
+# the router stops on its own wires at the memory tie nets (DRT-1010).
 $(BUILD_DIR)/5_4_closing.odb: $(STAMPS)/closing.sha | $(LOGS) $(REPORTS)
 	$(OPENROAD) flow/closing.tcl > $(LOGS)/5_4_closing.log 2>&1 || (tail -20 $(LOGS)/5_4_closing.log; false)
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha | $(LOGS) $(REPORTS)
 	$(OPENROAD) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; false)
+
+# GDS with seal ring and fill, from the final DEF and the kit's layouts
+$(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha | $(LOGS)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	  klayout -zz -n sg13g2 -r flow/gds.py -rd in_def=$(BUILD_DIR)/6_final.def -rd out_gds=$@ \
+	  -rd work_dir=$(BUILD_DIR)/gds > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; false)
 
 # the project's own checks on the final database
 check-layout: $(BUILD_DIR)/6_final.odb

@@ -11,8 +11,6 @@ set_max_delay 8.474 -ignore_clock_latency -to [get_ports {irq fe_en_a fe_en_b fe
 set_false_path -hold -to [get_ports {irq fe_en_a fe_en_b fe_gain_a[*] fe_gain_b[*]}]
 
 # The chains stand still while scan_en is low, so the scan inputs are held low
-# here and the scan outputs bounded to one core period. Both are timed in the
+# here. The scan outputs are gated low by test_mode. Both are timed in the
 # shift mode.
 set_case_analysis 0 [get_ports {scan_in[*]}]
-set_max_delay 8.474 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]

@@ -34,9 +34,10 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# diodes where the finished wires still break an antenna ratio
+# diodes where the finished wires still break an antenna ratio; jumpers
+# would edit routed wires in place, which the router then rejects
 if {[check_antennas]} {
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -diode_only
 }
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2

@@ -1,7 +1,7 @@
 set corners_used {slow fast}
 source flow/setup.tcl
 
-read_db $build_dir/5_4_closing.odb
+read_db $build_dir/5_3_route.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
@@ -17,6 +17,7 @@ write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
 write_sdc $build_dir/6_final.sdc
+write_abstract_lef -bloat_occupied_layers $build_dir/guillemot.lef
 
 # the spare-cell map, with the positions as routed
 set spare_map [open $build_dir/spare_cells.tsv w]
