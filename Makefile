@@ -23,7 +23,7 @@ SETUP := flow/kit.tcl flow/lib.tcl flow/setup.tcl
 
 .PHONY: all synth floorplan pdn global place cts grt route closing final gds ci ci-signoff ci-flow ci-floorplan \
 	ci-early check-floorplan check-floorplan-bad check-layout check-layout-bad \
-	check-current check-scan check-four-state check-sim-bad signoff picture clean FORCE
+	check-current check-current-bad check-scan check-four-state check-sim-bad signoff picture clean FORCE
 
 all: gds
 
@@ -152,10 +152,23 @@ SIGNOFF_OUT := build/signoff/guillemot
 check-current:
 	python3 checks/current_density.py --db $(BUILD_DIR)/6_final.odb $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv 2>&1 | tee $(LOGS)/check_current.log
 
+# The density check must fail on a segment over the limit, an unknown
+# header and a segment off the grid, and pass the clean file.
+check-current-bad: $(BUILD_DIR)/6_final.odb
+	python3 tests/cases/current_density_bad/make_csv.py --db $(BUILD_DIR)/6_final.odb --out $(CHECKS)/current_bad
+	@for bad in over header off_grid; do \
+	  if python3 checks/current_density.py --db $(BUILD_DIR)/6_final.odb $(CHECKS)/current_bad/$$bad/*.csv \
+	      > $(LOGS)/check_current_$$bad.log 2>&1; then \
+	    echo "check-current-bad: the check passed $$bad"; exit 1; fi; \
+	done
+	python3 checks/current_density.py --db $(BUILD_DIR)/6_final.odb $(CHECKS)/current_bad/clean/*.csv > $(LOGS)/check_current_clean.log 2>&1
+	@echo "check-current-bad: failed on every bad file and passed the clean one"
+
 # The whole sign-off run and the project's own checks. Every part runs,
 # and the target fails when any of them failed.
 SIGNOFF_CORES ?= 8
-OWN_CHECKS := check-layout check-layout-bad check-scan check-four-state check-sim-bad check-current
+OWN_CHECKS := check-layout check-layout-bad check-scan check-four-state check-sim-bad check-current \
+  check-current-bad
 signoff: $(BUILD_DIR)/6_final.gds
 	@status=0; \
 	signoff run signoff/guillemot.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \

@@ -59,8 +59,31 @@ the host repeats steps 4 to 6.
 Hand-off views
 --------------
 
-The hand-off views (filled GDS with the seal ring, LEF abstract, Liberty at
-the three corners, gate-level netlist, SPEF at each corner, the SDC of each
-mode and the spare-cell map) come from the clock tree, routing and finishing
-stages, which the flow does not have yet. Today ``make place`` ends at a
-placed database, ``build/guillemot/4_place.odb``.
+``make gds`` builds every stage to the finished layout. The views lie in
+``build/guillemot/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - GDS with seal ring and fill
+     - ``6_final.gds``
+   * - routed database and DEF
+     - ``6_final.odb``, ``6_final.def``
+   * - LEF abstract
+     - ``guillemot.lef``
+   * - gate-level netlist, with and without supply pins
+     - ``6_final.v``, ``6_final_pg.v``
+   * - parasitics (nominal extraction)
+     - ``6_final.spef``
+   * - constraints as the flow last read them
+     - ``6_final.sdc``, and ``constraints/`` by mode
+   * - scan chain map
+     - ``scan_chains.tsv``
+   * - spare-cell map
+     - ``spare_cells.tsv``
+
+Liberty views of the die and SPEF at each corner are not built yet. The
+sign-off run extracts each corner itself and leaves its SPEF files in
+``build/signoff/guillemot/parasitics/``.

@@ -39,10 +39,24 @@ global_route -start_incremental
 if {[check_antennas]} {
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -diode_only
 }
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+# The extraction here is nominal, where sign-off takes 12% more RC at the
+# slow corner and 12% less at the fast one, so both repairs keep 0.1 ns.
+repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 2
 detailed_placement
 check_placement -verbose
+
+# The router reads some of its own wires at memory and pad pins back as
+# diagonal (DRT-1010) and stops, so every net on such a pin is routed again.
+proc on_block_pin {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master isPad]} {
+      return 1
+    }
+  }
+  return 0
+}
 
 set touched 0
 foreach net [$block getNets] {
@@ -50,7 +64,7 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {![info exists before($name)] || $before($name) ne [net_state $net]} {
+  if {![info exists before($name)] || $before($name) ne [net_state $net] || [on_block_pin $net]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire

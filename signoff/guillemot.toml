@@ -63,6 +63,15 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10000
 
+# The output pads' Liberty capacitance limits (2.1 pF at the slow corner)
+# lie below the board's 10 pF, which their delay tables still cover.
+[[timing.macro_pin]]
+name = ["u_pad_fe_en_a/pad", "u_pad_fe_en_b/pad", "u_pad_fe_gain_a0/pad", "u_pad_fe_gain_a1/pad",
+        "u_pad_fe_gain_b0/pad", "u_pad_fe_gain_b1/pad", "u_pad_irq/pad", "u_pad_spi_miso/pad",
+        "u_pad_scan_out0/pad", "u_pad_scan_out1/pad", "u_pad_scan_out2/pad", "u_pad_scan_out3/pad",
+        "u_pad_scan_out4/pad", "u_pad_scan_out5/pad", "u_pad_scan_out6/pad", "u_pad_scan_out7/pad"]
+reason = "the board's 10 pF on each output pad is above the pad's Liberty limit and inside its delay tables"
+
 # clock-domain crossings and asynchronous inputs
 [[crossing]]
 scheme = "synchroniser"
@@ -80,6 +89,14 @@ reason = "pulse per second from the board, asynchronous"
 scheme = "synchroniser"
 from = ["u_core.u_host.u_spi.read_toggle", "u_core.u_host.u_spi.u_sync_write.d", "u_core.u_rx_a.rf_toggle", "u_core.u_rx_b.rf_toggle"]
 reason = "request toggles of the SPI command and of each radio sample, each with its held register"
+
+# In test mode the reset synchronizers are bypassed, and the tester holds
+# rst_n high while the chains shift and capture.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so rst_n reaches every asynchronous reset directly and the tester holds it inactive during shift and capture"
 
 [[crossing]]
 scheme = "reset"

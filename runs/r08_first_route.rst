@@ -1,0 +1,99 @@
+r08: first routed database, GDS and whole sign-off run
+======================================================
+
+The r07 global route went on to detailed routing, the final database and
+the GDS with seal ring and fill, and ``signoff run`` ran whole on it. The
+figures below are from that run unless a line says otherwise.
+
+Detailed routing
+----------------
+
+The router converged from 20,215 violations after the first pass to none,
+in 55 minutes on 8 threads::
+
+   [INFO DRT-0199]   Number of violations = 20215.
+   [INFO DRT-0199]   Number of violations = 4901.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+
+Wire length is 5.19 m (Metal2 1.26, Metal3 1.87, Metal4 1.12, Metal5 0.94),
+with 602,752 vias. No signal uses TopMetal1 or TopMetal2. ``check_antennas``
+found 23 nets over the ratio, which the closing round was to mend.
+
+Closing round
+-------------
+
+The first closing round stopped in detailed routing. The router read back
+its own wires at memory pins as diagonal segments and refused them::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(448.32, 814.8) end=(452.88, 816.61), layer Metal2 on net net4986
+
+All 87 such nets end on a memory pin (64 of them tie nets). The final
+database of this run was therefore written from the routed database
+without the closing round.
+
+A second attempt routed every net on a memory pin again. It read the
+database, but two nets from pads stopped it the same way (Metal4 at
+y = 319.855 um), and it was stopped so that the sign-off run could finish.
+The round now routes nets on pad pins again too, and has not yet run to the
+end. Before it stopped, it showed why its repair cannot be trusted yet: on
+its own nominal extraction, with 0.1 ns of margin, it found no setup
+violation and 1,200 hold violations (696 buffers), where sign-off found 66
+setup and at most 85 hold misses. The next round reads sign-off's own
+parasitics for each corner instead.
+
+Sign-off
+--------
+
+Passed: lock, design, size, bench, coverage, structure, placement, equiv,
+parasitics, corners, grid, exceptions, constrained, sdc, gatesim (the bench
+on the synthesized and the final netlist, three random starts and all ones)
+and macros.
+
+.. list-table:: Misses
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - slack, setup (func and bist, slow)
+     - -0.382 ns, 66 endpoints, TNS -7.70 ns
+     - tracker hand-over to the decoder stamp (``head_hold`` to
+       ``dec_stamp``); the flow repairs on nominal RC, where sign-off's slow
+       corner has 12% more
+   * - slack, hold (every mode and corner)
+     - -0.331 ns at slow, -0.224 ns at typical, -0.170 ns at fast; 19 to 85
+       endpoints
+     - memory data inputs (``hist_din`` to ``u_hist0`` ``A_DIN``); hold was
+       last repaired on placement estimates
+   * - electrical, slew
+     - 1,441 pins at slow, worst 4.64 ns at memory BIST pins
+     - the memories' unused BIST inputs are held by tie cells, whose output
+       is too weak for the tie net and its antenna diode; a few routed nets
+       with no buffering after routing
+   * - electrical, capacitance
+     - memory ``A_DOUT`` over 0.064 pF on 25 pins; output pads at 10 pF
+     - no design repair after routing; the pads need their listing under
+       ``[[timing.macro_pin]]``, now in the configuration
+   * - clocks, slew at typical
+     - 205 ps on 2 clock pins (at most 150)
+     - two leaf nets in the energy stage
+   * - antenna
+     - 23 nets, ratio up to 400 (limit 200)
+     - left for the closing round
+   * - crossings, shift
+     - 1,704 crossings from rst_n
+     - the test mode's reset bypass needs an entry of its own, now in the
+       configuration
+
+Own checks on the same database: scan shift passes (8 chains of 1,262 to
+1,263 flops, 3 lockup latches, 2,526 cycles), the four-state run passes (16
+outputs known from the first cycle after reset), and the layout check fails
+on utilization alone (57.4% of 2.455 mm2, target 53%). Each was seen to
+fail on its bad input: crossed chains 2 and 5, a cut reset on the
+``fe_en_a`` flop, and the 14 faults of ``layout_bad``.
+
+The database was built while ``constraints/async.sdc`` still held two
+exceptions on ``scan_out`` that matched no path once the scan outputs were
+gated. They were removed before this sign-off run, and only matter to the
+exceptions check.
