@@ -68,13 +68,13 @@ and macros.
        last repaired on placement estimates
    * - electrical, slew
      - 1,441 pins at slow, worst 4.64 ns at memory BIST pins
-     - the memories' unused BIST inputs are held by tie cells, whose output
-       is too weak for the tie net and its antenna diode; a few routed nets
-       with no buffering after routing
+     - synthesis merged the collars' equal BIST address and data
+       registers, so one net (``fanout16710`` onward) spans all 13
+       memories; no design repair runs after global routing
    * - electrical, capacitance
      - memory ``A_DOUT`` over 0.064 pF on 25 pins; output pads at 10 pF
-     - no design repair after routing; the pads need their listing under
-       ``[[timing.macro_pin]]``, now in the configuration
+     - no design repair after routing; the pads pass once listed under
+       ``[[timing.macro_pin]]`` (checked by a separate run of electrical)
    * - clocks, slew at typical
      - 205 ps on 2 clock pins (at most 150)
      - two leaf nets in the energy stage
@@ -83,8 +83,8 @@ and macros.
      - left for the closing round
    * - crossings, shift
      - 1,704 crossings from rst_n
-     - the test mode's reset bypass needs an entry of its own, now in the
-       configuration
+     - the test mode's reset bypass needs an entry of its own; with it,
+       a separate run of crossings passes 16 of 16
 
 Own checks on the same database: scan shift passes (8 chains of 1,262 to
 1,263 flops, 3 lockup latches, 2,526 cycles), the four-state run passes (16

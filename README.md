@@ -9,38 +9,48 @@ hands time-stamped packets to a host over SPI. The core runs at 118 MHz. The chi
 is one flat level, `guillemot`: 64 pads, thirteen SRAM macros and about 65,000
 standard cells.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
 ## Status
 
-Figures come from commit 295e527 (RTL, bench and flow), runs as named; the
-picture is run r05. The design is **not signed off**: the flow stops at
-placement.
+Figures come from run r08: the database and GDS that commit 8cc01a4 builds,
+and the whole sign-off run on them with that commit's configuration; the
+picture is that database. Later commits add configuration entries and
+scripts that this run did not use (runs/r08). The design is **not signed
+off**: the run ends SIGNOFF FAIL, and every miss stands in `signoff/pending`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 8.474 ns (118 MHz) at the slow corner with 5% OCV; placed WNS within 5% of the period (-0.42 ns) | WNS -0.131 ns, TNS -0.225 ns after placement (ideal clocks); met for placement | runs/r05 |
-| Size | about 32,000 instances planned; 64,000 ceiling (1.5 times in synthesis) | 64,996 logic_cells at 8 lanes, size check passes; planned size corrected | signoff size, runs/r01 |
-| Lanes | 8 to 16, nearest 32,000 cells | 8 | runs/r01 |
+| Core clock | 8.474 ns (118 MHz) at the slow corner with 5% OCV, hold at every corner | setup -0.382 ns (66 endpoints, func and bist, slow); hold -0.331 / -0.224 / -0.170 ns at slow / typical / fast (19 to 85 endpoints, memory data inputs) | runs/r08 |
+| Size | about 32,000 instances planned; 64,000 ceiling (1.5 times in synthesis) | 64,996 logic cells at 8 lanes, size check passes; planned size corrected | signoff size, runs/r01 |
 | Search throughput | at least 278 hypotheses per 1,000 cycles | 332.3 | bench `workload`, RTL |
-| Utilization | 53% of the free core area, routed cells | 51.5% after placement (no clock tree yet) | runs/r05 |
-| Pads | 64, 16 a side, 6 VDD and 6 VSS core pads | as specified | `make check-floorplan` |
-| Macro rows, keep-out | six rows in R0/MX, 300 um corner keep-out | as specified | `make check-floorplan` |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 in global route, no overflow | runs/r05 |
-| Scan | eight balanced chains | eight chains of 1,261 to 1,263 flops | `make check-floorplan` |
-| Bench | every run passes | 5 of 5 runs and the FIFO bench pass on RTL | `make ci` |
-| Mutants | 26 of 30 and 14 of 20 | check passes with the FIFO bench counted; by the main bench alone 25 of 30 (83.3%) and 17 of 20 (85%), seven survivors listed | `make ci` |
-| Static IR drop | 1.6% at the workload power | not measured | open |
-| Clock tree, routing, GDS, DRC, LVS, fill, seal ring | clean | not built | open |
-| Spare cells, metal-only ECO | about 2%, XOR on metal only | not built | open |
+| Utilization | 53% of the free core area, routed cells | 57.4% (1.408 of 2.455 mm2, antenna diodes counted) | `make check-layout`, runs/r08 |
+| Pads | 64, 16 a side, 6 VDD and 6 VSS core pads | as specified | `make check-layout` |
+| Scan | eight balanced chains, shift at 25 MHz | 1,262 to 1,263 flops, 3 lockup latches; shift simulation passes on the final netlist | `make check-scan` |
+| Four-state reset | no control output unknown after reset | 16 outputs known from the first cycle after reset | `make check-four-state` |
+| Spare cells | about 2% of instances, every row within 200 um | 1,652 cells in 118 groups (1.83%), farthest row point 176 um | `make check-layout` |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, 5.19 m of wire, no router violation | signoff routing |
+| Static IR drop | 1.6% at the workload power | passes | signoff ir |
+| Grid current density | 70% of the DC limits | 25% at most (VSS Metal1 rails) | `make check-current` |
+| Antenna | clean | 23 nets over the ratio (up to 400 for 200) | signoff antenna |
+| Slew, capacitance | Liberty's and the SDC's limits | 1,441 pins over slew at slow (memory BIST pins on tie cells), 25 memory outputs over capacitance | signoff electrical |
+| DRC, LVS, fill, seal ring | clean | LVS passes; DRC see below | signoff drc, lvs |
+| Bench, gate-level simulation, equivalence | every run passes | pass on RTL, the synthesized and the final netlist; final netlist proved equal to the synthesized one | signoff bench, gatesim, equiv |
+| Coverage | 90% of lines and branches | 97.8% and 96.3% | signoff coverage |
+| Mutants | 85% of 30, 70% of 20 in control logic | pass; seven survivors listed | signoff mutants, runs/m01 |
+| Metal-only ECO | XOR on metal only | not built | open |
 
-Closed: specification and review table, reference model, RTL of every unit,
-testbench on RTL, constraints by mode, flow through placement with a designed
-floorplan, pad ring, power grid and scan chains, placed timing within 5% of
-the period, and the CI checks. Open: the clock tree and everything after it
-(routing, GDS, DRC, LVS, IR drop, spare cells, ECO), timing at the fast
-corner and in modes shift and bist, gate-level simulation, coverage, seven
-mutant survivors (runs/m01), and the project's own sign-off scripts.
+Closed: specification and review table, reference model, RTL (frozen, see
+below), testbench and coverage, constraints by mode, the flow from synthesis
+to a filled GDS with seal ring, spare cells, scan chains with their shift
+simulation, the four-state reset simulation, grid current density, IR drop,
+LVS and routing. Open: setup and hold misses, slew and capacitance after
+routing, 23 antenna nets, utilization over its target, the closing round on
+the routed database (it stops on DRT-1010, runs/r08), the metal-only ECO,
+and seven mutant survivors.
+
+The RTL is frozen from this commit on. Later changes to the logic are made
+as ECOs on the routed database, with the RTL change as a patch.
 
 ## Layout of the repository
 
@@ -50,25 +60,32 @@ mutant survivors (runs/m01), and the project's own sign-off scripts.
 | `rtl/` | SystemVerilog, one module per file; `guillemot` is the pad top |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact Python reference model and the generator of `tests/cases/` |
-| `tests/cases/` | generated bench stimulus and expected results, and the floorplan check's bad input |
+| `tests/cases/` | generated bench stimulus and expected results, and the bad inputs of the project's own checks |
 | `constraints/` | SDC by mode (`func`, `shift`, `bist`), arranged by clock and interface |
-| `flow/` | Tcl flow: synthesis, floorplan, pads, macros, power grid, scan, placement, checks |
+| `flow/` | Tcl flow: synthesis, floorplan, pads, macros, power grid, scan, placement, spare cells, clock tree, routing, closing round, GDS |
+| `checks/` | the project's own checks: layout, current density, scan shift and four-state simulations |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table and a record of each run that decided something |
 
 ## Building
 
 Tools: `signoff` (the project's sign-off command), Yosys with `read_slang`,
-OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy, and the IHP
-SG13G2 kit under `$PDK_ROOT`.
+OpenROAD, Verilator, Icarus Verilog 13, KLayout with the kit's PCell library,
+ImageMagick for the picture, and Python 3 with NumPy, and the IHP SG13G2 kit
+under `$PDK_ROOT`. Stages are redone when the content of their inputs
+changes; `THREADS` (8) is part of the settings, so runs repeat exactly only at
+the same count.
 
 | Command | Result |
 |---|---|
 | `make synth` | `build/guillemot/1_synth.v` |
 | `make place` | floorplan, power grid, scan and placement, `build/guillemot/4_place.odb` and timing report |
-| `make picture` | `build/guillemot/guillemot.png` |
+| `make final` | clock tree, global and detailed routing, `build/guillemot/6_final.odb` and the hand-off views |
+| `make gds` | `build/guillemot/6_final.gds` with seal ring and fill |
+| `make signoff` | the whole `signoff run` and every own check with its bad input (hours) |
+| `make picture` | `build/guillemot/guillemot.png` of the final database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
-| `make ci` | the test command: sign-off's lock, design and bench checks, the flow through placement, `signoff run --early` and the floorplan check |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, `signoff run --early` and the floorplan check |
 
 `python3 model/make_cases.py` regenerates the bench cases, and
 `python3 model/self_check.py` checks the model.
