@@ -540,5 +540,7 @@ figures, so every memory input gets an antenna diode beside its pin, and
 every gate that a memory output drives gets one beside it. The router's
 antenna repair covers the rest. Decap cells fill the free rows before
 detailed routing, which keeps Metal1 clear of them, and plain fill takes the
-gaps narrower than a decap cell. The GDS adds the seal ring and
-metal and active fill to the density rules in the top cell.
+gaps narrower than a decap cell. A closing round on the routed database
+repairs the last setup, hold and antenna faults and routes only the nets
+that changed again. The GDS adds the seal ring and metal and active fill to
+the density rules in the top cell.

@@ -86,6 +86,20 @@ and macros.
      - the test mode's reset bypass needs an entry of its own; with it,
        a separate run of crossings passes 16 of 16
 
+DRC and LVS
+-----------
+
+LVS passes (24 of 24 items). The DRC deck's front-end, well and maximum
+rule sets found nothing. The back-end rules gave 1,054 markers. Of these, 810 are
+Pad.fR markers of the kit's bond pad against its I/O cell, which sign-off
+notes and does not count. The other 244 are TopVia2 markers (TV2.a 84,
+TV2.b 160) at three joints of the pad straps and the core ring, near (354,
+1266), (2517, 2546) and (2547, 1117) um, where the grid's via arrays
+overlap. The density rules found 62
+windows under the minimum after fill (M2Fil.h 25, M3Fil.h 13, M4Fil.h 8,
+M5Fil.h 15, and one M2.j): the fill is placed in tiles clear of the routed
+wires and does not reach the gaps between them.
+
 Own checks on the same database: scan shift passes (8 chains of 1,262 to
 1,263 flops, 3 lockup latches, 2,526 cycles), the four-state run passes (16
 outputs known from the first cycle after reset), and the layout check fails

@@ -34,7 +34,7 @@ off**: the run ends SIGNOFF FAIL, and every miss stands in `signoff/pending`.
 | Grid current density | 70% of the DC limits | 25% at most (VSS Metal1 rails) | `make check-current` |
 | Antenna | clean | 23 nets over the ratio (up to 400 for 200) | signoff antenna |
 | Slew, capacitance | Liberty's and the SDC's limits | 1,441 pins over slew at slow (memory BIST pins on tie cells), 25 memory outputs over capacitance | signoff electrical |
-| DRC, LVS, fill, seal ring | clean | LVS passes; DRC see below | signoff drc, lvs |
+| DRC, LVS, fill, seal ring | clean | LVS passes; DRC 244 TopVia2 markers at three grid joints and 62 density windows after fill | signoff drc, lvs |
 | Bench, gate-level simulation, equivalence | every run passes | pass on RTL, the synthesized and the final netlist; final netlist proved equal to the synthesized one | signoff bench, gatesim, equiv |
 | Coverage | 90% of lines and branches | 97.8% and 96.3% | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 in control logic | pass; seven survivors listed | signoff mutants, runs/m01 |
@@ -45,7 +45,8 @@ below), testbench and coverage, constraints by mode, the flow from synthesis
 to a filled GDS with seal ring, spare cells, scan chains with their shift
 simulation, the four-state reset simulation, grid current density, IR drop,
 LVS and routing. Open: setup and hold misses, slew and capacitance after
-routing, 23 antenna nets, utilization over its target, the closing round on
+routing, 23 antenna nets, DRC (grid vias at three joints, fill density),
+utilization over its target, the closing round on
 the routed database (it stops on DRT-1010, runs/r08), the metal-only ECO,
 and seven mutant survivors.
 
