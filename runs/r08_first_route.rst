@@ -89,8 +89,10 @@ and macros.
 DRC and LVS
 -----------
 
-LVS passes (24 of 24 items). The DRC deck's front-end, well and maximum
-rule sets found nothing. The back-end rules gave 1,054 markers. Of these, 810 are
+LVS passes (24 of 24 items). The DRC deck's front-end and well rule sets,
+and five of the six parts of its maximum rule set, found nothing. The sixth
+part was still running after 75 minutes when this record was written, so
+the run's verdict line is not on record. The back-end rules gave 1,054 markers. Of these, 810 are
 Pad.fR markers of the kit's bond pad against its I/O cell, which sign-off
 notes and does not count. The other 244 are TopVia2 markers (TV2.a 84,
 TV2.b 160) at three joints of the pad straps and the core ring, near (354,

@@ -17,7 +17,10 @@ Figures come from run r08: the database and GDS that commit 8cc01a4 builds,
 and the whole sign-off run on them with that commit's configuration; the
 picture is that database. Later commits add configuration entries and
 scripts that this run did not use (runs/r08). The design is **not signed
-off**: the run ends SIGNOFF FAIL, and every miss stands in `signoff/pending`.
+off**: checks fail, and every miss stands in `signoff/pending`. One of the
+six parts of the DRC deck's additional rules was still running after 75
+minutes when this page was written, so the run's last line is not on
+record; the other five parts found nothing.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -33,7 +36,7 @@ off**: the run ends SIGNOFF FAIL, and every miss stands in `signoff/pending`.
 | Static IR drop | 1.6% at the workload power | passes | signoff ir |
 | Grid current density | 70% of the DC limits | 25% at most (VSS Metal1 rails) | `make check-current` |
 | Antenna | clean | 23 nets over the ratio (up to 400 for 200) | signoff antenna |
-| Slew, capacitance | Liberty's and the SDC's limits | 1,441 pins over slew at slow (memory BIST pins on tie cells), 25 memory outputs over capacitance | signoff electrical |
+| Slew, capacitance | Liberty's and the SDC's limits | 1,441 pins over slew at slow (memory BIST nets that synthesis merged across all 13 memories), 25 memory outputs over capacitance | signoff electrical |
 | DRC, LVS, fill, seal ring | clean | LVS passes; DRC 244 TopVia2 markers at three grid joints and 62 density windows after fill | signoff drc, lvs |
 | Bench, gate-level simulation, equivalence | every run passes | pass on RTL, the synthesized and the final netlist; final netlist proved equal to the synthesized one | signoff bench, gatesim, equiv |
 | Coverage | 90% of lines and branches | 97.8% and 96.3% | signoff coverage |
@@ -50,7 +53,7 @@ utilization over its target, the closing round on
 the routed database (it stops on DRT-1010, runs/r08), the metal-only ECO,
 and seven mutant survivors.
 
-The RTL is frozen from this commit on. Later changes to the logic are made
+The RTL is frozen as it stands in the commit of this page. Later changes to the logic are made
 as ECOs on the routed database, with the RTL change as a patch.
 
 ## Layout of the repository
