@@ -23,7 +23,7 @@ SETUP := flow/kit.tcl flow/lib.tcl flow/setup.tcl
 
 .PHONY: all synth floorplan pdn global place cts grt route closing final gds ci ci-signoff ci-flow ci-floorplan \
 	ci-early check-floorplan check-floorplan-bad check-layout check-layout-bad \
-	check-current check-current-bad check-scan check-four-state check-sim-bad signoff picture clean FORCE
+	check-current check-current-bad check-gds-bad check-scan check-four-state check-sim-bad signoff picture clean FORCE
 
 all: gds
 
@@ -107,6 +107,17 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha | $(LOGS)
 	  klayout -zz -n sg13g2 -r flow/gds.py -rd in_def=$(BUILD_DIR)/6_final.def -rd out_gds=$@ \
 	  -rd work_dir=$(BUILD_DIR)/gds > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; false)
 
+# The stream must stop on a DEF whose via is defined nowhere.
+check-gds-bad:
+	@mkdir -p $(LOGS)
+	@if PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -zz -n sg13g2 -r flow/gds.py \
+	    -rd in_def=tests/cases/gds_missing_via/guillemot.def -rd out_gds=$(BUILD_DIR)/gds_bad/guillemot.gds \
+	    -rd work_dir=$(BUILD_DIR)/gds_bad > $(LOGS)/gds_bad.log 2>&1; then \
+	  echo "check-gds-bad: the stream passed a DEF with a lost via"; false; \
+	else \
+	  grep -q '^FAIL gds: vias lost' $(LOGS)/gds_bad.log && echo "check-gds-bad: failed as expected"; \
+	fi
+
 # the project's own checks on the final database
 check-layout: $(BUILD_DIR)/6_final.odb
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) checks/layout.tcl 2>&1 | tee $(LOGS)/check_layout.log
@@ -168,7 +179,7 @@ check-current-bad: $(BUILD_DIR)/6_final.odb
 # and the target fails when any of them failed.
 SIGNOFF_CORES ?= 8
 OWN_CHECKS := check-layout check-layout-bad check-scan check-four-state check-sim-bad check-current \
-  check-current-bad
+  check-current-bad check-gds-bad
 signoff: $(BUILD_DIR)/6_final.gds
 	@status=0; \
 	signoff run signoff/guillemot.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \

@@ -206,9 +206,12 @@ def um(value):
 # library cells by kind
 sram_cells = {cell.cell_index() for cell in layout.each_cell()
               if cell.name.startswith("RM_IHPSG13_")}
-pad_cells = {cell.cell_index() for cell in layout.each_cell()
-             if re.match(r"sg13g2_(IOPad|Filler\d|Corner)|bondpad_", cell.name)}
-instance_boxes = {"sram": pya.Region(), "pad": pya.Region(), "all": pya.Region()}
+io_cells = {cell.cell_index() for cell in layout.each_cell()
+            if re.match(r"sg13g2_(IOPad|Filler\d|Corner)", cell.name)}
+bond_pad_cells = {cell.cell_index() for cell in layout.each_cell()
+                  if cell.name.startswith("bondpad_")}
+instance_boxes = {"sram": pya.Region(), "io": pya.Region(), "bond_pad": pya.Region(),
+                  "all": pya.Region()}
 for instance in top.each_inst():
     index = instance.cell_index
     if layout.cell(index).name.startswith("VIA_"):
@@ -217,8 +220,10 @@ for instance in top.each_inst():
     instance_boxes["all"].insert(box)
     if index in sram_cells:
         instance_boxes["sram"].insert(box)
-    elif index in pad_cells:
-        instance_boxes["pad"].insert(box)
+    elif index in io_cells:
+        instance_boxes["io"].insert(box)
+    elif index in bond_pad_cells:
+        instance_boxes["bond_pad"].insert(box)
 for key in instance_boxes:
     instance_boxes[key].merge()
 
@@ -263,41 +268,36 @@ if pad_openings.is_empty():
 pad_to_seal = pad_openings.separation_check(edge_seal, um(25.0))
 if not pad_to_seal.is_empty():
     fail(f"pad opening within 25 um of the seal ring at {pad_to_seal.bbox()}")
-hole = seal_holes.bbox()
-log(f"seal ring from {edge_seal.bbox().left * dbu:.1f} um to the inner edge at "
-    f"{hole.left * dbu:.1f} um from the die edge; pad openings from "
-    f"{pad_openings.bbox().left * dbu:.1f} um")
+log(f"seal ring from {(edge_seal.bbox().left - die.left) * dbu:.1f} um to the inner edge at "
+    f"{(seal_holes.bbox().left - die.left) * dbu:.1f} um from the die edge; pad openings from "
+    f"{(pad_openings.bbox().left - die.left) * dbu:.1f} um")
 
 
 # fill
-def place_fill(name, region, stages, origin):
-    """fill the region in stages of (footprint, shapes); return the shapes placed"""
-    placed = 0
-    for stage, (footprint, shapes) in enumerate(stages):
-        # Later stages fit each leftover polygon on its own grid.
-        if stage > 0:
-            origin = None
-        cell = layout.create_cell(f"fill_{name}_{stage}")
+def place_fill(region, stages, origin):
+    """fill the region into the top cell in stages of (footprint, shapes)"""
+    for footprint, shapes in stages:
+        cell = layout.create_cell("fill")
         for (number, datatype), box in shapes:
             cell.shapes(layer(number, datatype)).insert(box)
-        scratch = layout.create_cell(f"fill_{name}_{stage}_area")
+
+        # Only the parts of the region that can hold a footprint are offered,
+        # which keeps the search for each polygon's grid off the slivers.
+        half = min(footprint.width(), footprint.height()) // 2 - 1
+        offered = region.sized(-half).sized(half) & region
         remaining = pya.Region()
         untouched = pya.Region()
-        scratch.fill_region(region, cell.cell_index(), footprint,
+        scratch = layout.create_cell("fill_area")
+        scratch.fill_region(offered, cell.cell_index(), footprint,
                             pya.Vector(footprint.width(), 0), pya.Vector(0, footprint.height()),
                             origin, remaining, pya.Vector(), untouched, pya.Box())
-        placed += sum(instance.size() for instance in scratch.each_inst()) * len(shapes)
+        region -= offered - remaining - untouched
+
         scratch.flatten(False)
         for (number, datatype), _ in shapes:
             top.shapes(layer(number, datatype)).insert(scratch.shapes(layer(number, datatype)))
         layout.delete_cell(scratch.cell_index())
         layout.delete_cell(cell.cell_index())
-        region = remaining + untouched
-    return placed
-
-
-def fill_density(number):
-    return pya.Region(top.shapes(layer(number, 22))).area() / die.area()
 
 
 def centred(footprint_width, footprint_height, width, height):
@@ -312,80 +312,125 @@ def blocked(key):
     return region
 
 
-origin = die.p1
-fill_report = []
-
 # metal
-# Each layer's own metal keeps its spacing to the fill. The pad ring and the
-# SRAMs' own routing layers (Metal1 to Metal4) get no fill, so their inner
-# shapes are not read. Fill stays out of a DEF routing blockage, which holds
-# the lower-left corner free.
-metal_fill = [
-    # name, layer, fill width, height, space between fill, space to metal
-    ("Metal1", 8, 2.0, 5.0, 1.2, 1.0),
-    ("Metal2", 10, 5.0, 2.0, 1.2, 1.0),
-    ("Metal3", 30, 2.0, 5.0, 1.2, 1.0),
-    ("Metal4", 50, 5.0, 2.0, 1.2, 1.0),
-    ("Metal5", 67, 2.0, 5.0, 1.2, 1.0),
-    ("TopMetal1", 126, 10.0, 5.0, 3.0, 4.9),
-    ("TopMetal2", 134, 5.0, 10.0, 3.0, 4.9),
-]
-
-# Metal1 and Metal2 lie closest to their 35% minimum. What the large fill
-# leaves of them gets 1 um squares, which also fit between the rails over
-# filler cells and between signal wires.
-small_fill = {"Metal1": 1.0, "Metal2": 1.0}
-
+# Each layer's own metal keeps its spacing to the fill. The bond pads, the
+# SRAMs' own routing layers (Metal1 to Metal4, about 40% full) and the I/O
+# cells get no fill, so their inner shapes are not read. The I/O cells'
+# Metal2 is the exception: it covers about a tenth of the ring, which is a
+# fifth of the die, and without fill there the layer ends near 34%. Fill
+# stays out of a DEF routing blockage, which holds the lower-left corner free.
+# Routed logic leaves Metal2 to Metal5 below 25% in 800 um windows unless
+# the gaps between wires are filled too. Fill therefore runs along each
+# layer's routing direction, close to the kit's 0.42 um spacings, and what
+# each size leaves goes to the next smaller one. Metal1, whose gaps lie
+# between cells, gets no middle sizes: they took half its time and added
+# half a point.
 sram_layers = ("Metal1", "Metal2", "Metal3", "Metal4")
-for name, number, width, height, gap, space in metal_fill:
-    log(f"fill {name}")
+io_layers = ("Metal2",)
+line_sizes = [(5.0, 2.0), (5.0, 1.0), (2.0, 1.0), (1.0, 1.0)]
+
+
+def fill_metal(name, number, direction, space, gap, sizes):
     margin = space - gap / 2
-    skipped = pad_cells | (sram_cells if name in sram_layers else set())
-    drawn = region_of(number, 0, skipped) + region_of(number, 23, skipped) + region_of(26, 0, skipped)
-    keep_out = drawn.sized(um(margin)) + instance_boxes["pad"].sized(um(margin))
+    skipped = set(bond_pad_cells)
+    keep_out = instance_boxes["bond_pad"].sized(um(margin))
     if name in sram_layers:
+        skipped |= sram_cells
         keep_out += instance_boxes["sram"].sized(um(margin))
+    if name not in io_layers:
+        skipped |= io_cells
+        keep_out += instance_boxes["io"].sized(um(margin))
+    drawn = region_of(number, 0, skipped) + region_of(number, 23, skipped) + region_of(26, 0, skipped)
+    keep_out += drawn.sized(um(margin))
     keep_out += blocked(name).sized(um(margin))
     area = seal_holes.sized(-um(margin)) - keep_out
-    stages = [(pya.Box(0, 0, um(width + gap), um(height + gap)),
-               [((number, 22), centred(width + gap, height + gap, width, height))])]
-    if name in small_fill:
-        side = small_fill[name]
-        stages.append((pya.Box(0, 0, um(side + gap), um(side + gap)),
-                       [((number, 22), centred(side + gap, side + gap, side, side))]))
-    shapes = place_fill(name, area, stages, origin)
-    fill_report.append((name, shapes, fill_density(number)))
+    stages = []
+    for along, across in sizes:
+        width, height = (along, across) if direction == "horizontal" else (across, along)
+        stages.append((pya.Box(0, 0, um(width + gap), um(height + gap)),
+                       [((number, 22), centred(width + gap, height + gap, width, height))]))
+    place_fill(area, stages, None)
+
 
 # Activ and GatPoly
 # A poly square covers each Activ square by 0.4 um, because the cells alone
-# bring GatPoly to 6% of the die and the kit's crossing bar to barely 15%.
+# bring GatPoly to 11% of the die and the kit's crossing bar to barely 15%.
 # Both stay off every cell, macro and pad (the decks admit no device layer
 # over a cell), off the pad openings and out of the placement blockage.
-log("fill Activ and GatPoly")
-active_side, poly_side, pitch = 3.4, 4.2, 5.0
-feol_margin = (pitch - poly_side) / 2
-# Every cell is kept out whole, so only the top cell's own shapes (the seal
-# ring) are read.
-front_end = pya.Region()
-for number, datatype in [(1, 0), (5, 0), (6, 0), (7, 21), (14, 0), (26, 0), (28, 0),
-                         (31, 0), (32, 0), (1, 23), (5, 23)]:
-    front_end.insert(top.shapes(layer(number, datatype)))
-keep_out = (front_end + instance_boxes["all"]).sized(um(1.1 - feol_margin))
-keep_out += pya.Region(top.shapes(layer(46, 21))).sized(um(1.5 - feol_margin))
-keep_out += pad_openings.sized(um(11.2 - feol_margin))
-keep_out += blocked("PLACEMENT").sized(um(1.1 - feol_margin))
-keep_out += edge_seal.sized(um(4.9 - feol_margin))
-area = seal_holes - keep_out
-footprint = pya.Box(0, 0, um(pitch), um(pitch))
-shapes = place_fill("Activ", area, [(footprint, [
-    ((1, 22), centred(pitch, pitch, active_side, active_side)),
-    ((5, 22), centred(pitch, pitch, poly_side, poly_side)),
-])], origin)
-fill_report.append(("Activ", shapes // 2, fill_density(1)))
-fill_report.append(("GatPoly", shapes // 2, fill_density(5)))
+def fill_front_end():
+    active_side, poly_side, pitch = 3.4, 4.2, 5.0
+    margin = (pitch - poly_side) / 2
 
-for name, shapes, density in fill_report:
-    log(f"fill {name:9s} {shapes:8d} shapes, {100 * density:5.1f}% of the die")
+    # Every cell is kept out whole, so only the top cell's own shapes (the
+    # seal ring) are read.
+    front_end = pya.Region()
+    for number, datatype in [(1, 0), (5, 0), (6, 0), (7, 21), (14, 0), (26, 0), (28, 0),
+                             (31, 0), (32, 0), (1, 23), (5, 23)]:
+        front_end.insert(top.shapes(layer(number, datatype)))
+    keep_out = (front_end + instance_boxes["all"]).sized(um(1.1 - margin))
+    keep_out += pya.Region(top.shapes(layer(46, 21))).sized(um(1.5 - margin))
+    keep_out += pad_openings.sized(um(11.2 - margin))
+    keep_out += blocked("PLACEMENT").sized(um(1.1 - margin))
+    keep_out += edge_seal.sized(um(4.9 - margin))
+    area = seal_holes - keep_out
+    place_fill(area, [(pya.Box(0, 0, um(pitch), um(pitch)), [
+        ((1, 22), centred(pitch, pitch, active_side, active_side)),
+        ((5, 22), centred(pitch, pitch, poly_side, poly_side)),
+    ])], die.p1)
+
+
+fill_jobs = [
+    # name, fill layers, work
+    ("Metal1", [8], lambda: fill_metal("Metal1", 8, "horizontal", 0.5, 0.8, [(5.0, 2.0), (1.0, 1.0)])),
+    ("Metal2", [10], lambda: fill_metal("Metal2", 10, "vertical", 0.5, 0.8, line_sizes)),
+    ("Metal3", [30], lambda: fill_metal("Metal3", 30, "horizontal", 0.5, 0.8, line_sizes)),
+    ("Metal4", [50], lambda: fill_metal("Metal4", 50, "vertical", 0.5, 0.8, line_sizes)),
+    ("Metal5", [67], lambda: fill_metal("Metal5", 67, "horizontal", 0.5, 0.8, line_sizes)),
+    ("TopMetal1", [126], lambda: fill_metal("TopMetal1", 126, "vertical", 4.9, 3.0, [(10.0, 5.0)])),
+    ("TopMetal2", [134], lambda: fill_metal("TopMetal2", 134, "horizontal", 4.9, 3.0, [(10.0, 5.0)])),
+    ("Activ", [1, 5], fill_front_end),
+]
+
+# Each layer is filled in a process of its own, forked from this one, which
+# writes its fill to a file of the build folder for this process to merge.
+workers = max(1, int(os.environ.get("THREADS", "4")))
+queue = list(fill_jobs)
+running = {}
+while queue or running:
+    while queue and len(running) < workers:
+        name, numbers, work = queue.pop(0)
+        log(f"fill {name}")
+        result_file = os.path.join(work_dir, f"fill_{name}.gds")
+        if os.path.exists(result_file):
+            os.remove(result_file)
+        process = os.fork()
+        if process == 0:
+            try:
+                work()
+                result = pya.Layout()
+                result.dbu = dbu
+                result_top = result.create_cell(design)
+                for number in numbers:
+                    result_top.shapes(result.layer(number, 22)).insert(top.shapes(layer(number, 22)))
+                result.write(result_file)
+                os._exit(0)
+            except BaseException as error:
+                print(f"FAIL gds: fill {name}: {error!r}", flush=True)
+                os._exit(1)
+        running[process] = name
+    process, status = os.wait()
+    name = running.pop(process)
+    if status != 0:
+        fail(f"fill {name} ended with status {status}")
+
+for name, numbers, _ in fill_jobs:
+    result_file = os.path.join(work_dir, f"fill_{name}.gds")
+    layout.read(result_file)
+    os.remove(result_file)
+    for number in numbers:
+        shapes = top.shapes(layer(number, 22))
+        density = pya.Region(shapes).area() / die.area()
+        log(f"fill {number:3d}/22 {shapes.size():8d} shapes, {100 * density:5.1f}% of the die")
 
 # write
 options = pya.SaveLayoutOptions()

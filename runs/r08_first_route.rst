@@ -113,3 +113,16 @@ The database was built while ``constraints/async.sdc`` still held two
 exceptions on ``scan_out`` that matched no path once the scan outputs were
 gated. They were removed before this sign-off run, and only matter to the
 exceptions check.
+
+Fill after r08
+--------------
+
+After this run the fill was reworked to reach the gaps between routed wires
+(shapes along each layer's routing direction from 5 x 2 um down to 1 x 1
+um, 0.5 um to own metal, and Metal2 fill inside the I/O ring). On a DEF of
+the r07 routed database, which the final database repeats with only supply
+connections added, the kit's density check (``run_drc.py --density_only``)
+passed every global and 800 um window rule: Metal2 44.4%, Metal5 56.7%
+(the closest to its 60% maximum), Activ 40.3%, GatPoly 23.8%. The GDS of
+the final database has not been streamed with it, and sign-off has not seen
+it, so the r08 density markers stand in the pending list.
