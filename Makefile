@@ -178,11 +178,13 @@ check-current-bad: $(BUILD_DIR)/6_final.odb
 # The whole sign-off run and the project's own checks. Every part runs,
 # and the target fails when any of them failed.
 SIGNOFF_CORES ?= 8
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-layout check-layout-bad check-scan check-four-state check-sim-bad check-current \
   check-current-bad check-gds-bad
 signoff: $(BUILD_DIR)/6_final.gds
 	@status=0; \
-	signoff run signoff/guillemot.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/guillemot.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; \
