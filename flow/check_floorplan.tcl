@@ -44,14 +44,14 @@ proc verdict {ok text} {
   }
 }
 
-# Utilization, as the specification counts it, must lie between 41 and
-# 58%. The core is sized for 53% once the cells have grown 30% over
-# synthesis, so a design that has not grown at all reads 41% (53 / 1.3).
+# Utilization, as the specification counts it, must lie between 36 and
+# 58%. The core is sized for 53% once the cells have grown 45% over
+# synthesis, so a design that has not grown at all reads 36% (53 / 1.45).
 # Above 58% the clock tree and hold repair, 7 to 10 points more, would take
 # the routed design to the high 60s, where four signal layers have been
 # seen to stop routing cleanly.
 set utilization [expr {100.0 * [cell_area] / [free_core_area]}]
-verdict [expr {$utilization >= 41.0 && $utilization <= 58.0}] [format "utilization %.1f%% of the free core area (41 to 58%%)" $utilization]
+verdict [expr {$utilization >= 36.0 && $utilization <= 58.0}] [format "utilization %.1f%% of the free core area (36 to 58%%)" $utilization]
 
 # keep-out: a hard placement blockage and Metal1 to Metal5 obstructions
 # over the 300 um square at the lower-left core corner, no rows, no cells

@@ -1,21 +1,26 @@
-# Closing round on the routed database: timing repair on extracted
-# parasitics, then only the nets that changed are routed again.
+# Closing round on the routed database: design and timing repair on the
+# extracted wires of each corner, then only the nets that changed are
+# routed again.
 set corners_used {slow fast}
 source flow/setup.tcl
 
 read_db $build_dir/5_3_route.odb
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
+set_flow_rc
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+file mkdir $build_dir/closing
+extract_corners $build_dir/closing/routed
 set report [open $build_dir/reports/5_4_closing.rpt w]
-puts $report [format "routed: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" \
-  [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+proc summary {report label} {
+  puts $report [format "%s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $label \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+  flush $report
+}
+summary $report routed
 
 # pins and places of every net, to find what the repair touched
 proc net_state {net} {
@@ -33,21 +38,16 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
-
-# diodes where the finished wires still break an antenna ratio; jumpers
-# would edit routed wires in place, which the router then rejects
-if {[check_antennas]} {
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -diode_only
-}
-# The extraction here is nominal, where sign-off takes 12% more RC at the
-# slow corner and 12% less at the fast one, so both repairs keep 0.1 ns.
-repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
-repair_timing -hold -hold_margin 0.1 -max_buffer_percent 2
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 detailed_placement
 check_placement -verbose
+summary $report "repaired, on the extracted wires and estimates for changed nets"
 
-# The router reads some of its own wires at memory and pad pins back as
-# diagonal (DRT-1010) and stops, so every net on such a pin is routed again.
+# The router reads some of its own wires at memory and pad pins back from
+# a saved database as diagonal (DRT-1010) and stops, so every net on such
+# a pin is routed again with the changed ones.
 proc on_block_pin {net} {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
@@ -58,34 +58,51 @@ proc on_block_pin {net} {
   return 0
 }
 
-set touched 0
+set changed 0
+set at_pins 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {![info exists before($name)] || $before($name) ne [net_state $net] || [on_block_pin $net]} {
+  set moved [expr {![info exists before($name)] || $before($name) ne [net_state $net]}]
+  if {$moved || [on_block_pin $net]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr touched
+    incr [expr {$moved ? "changed" : "at_pins"}]
   }
 }
-puts $report "nets routed again: $touched"
+puts $report "nets routed again: $changed changed, $at_pins more at memory and pad pins"
 global_route -end_incremental
 
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-
 detailed_route \
   -output_drc $build_dir/reports/5_4_closing_drc.rpt \
   -verbose 1
+
+# antenna faults on the new wires, as in the routing stage
+set round 0
+while {[check_antennas] && $round < 3} {
+  incr round
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  detailed_placement
+  filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route \
+    -output_drc $build_dir/reports/5_4_closing_drc_$round.rpt \
+    -verbose 1
+}
+puts $report "antenna repair rounds: $round"
 check_antennas -report_file $build_dir/reports/5_4_antennas.rpt
 
 write_db $build_dir/5_4_closing.odb
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-puts $report [format "after closing: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" \
-  [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+extract_corners $build_dir/closing/closed
+summary $report closed
+puts $report [format "cell area %.0f um2, free core area %.0f um2, utilization %.1f%%" \
+  [cell_area] [free_core_area] [expr {100.0 * [cell_area] / [free_core_area]}]]
 close $report

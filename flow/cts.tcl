@@ -3,7 +3,7 @@ set corners_used {slow fast}
 source flow/setup.tcl
 
 read_db $build_dir/4_place.odb
-source $platform_dir/setRC.tcl
+set_flow_rc
 set_dont_use $dont_use_cells
 read_sdc constraints/flow.sdc
 
@@ -154,6 +154,19 @@ puts $report [sta::redirect_string_end]
 # inputs need the most hold delay at the fast corner
 estimate_parasitics -placement
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
+
+# The memories' data and address inputs missed hold by up to 0.33 ns at
+# sign-off after routing (run r08), where the estimate here had met them:
+# their clock pins hang at the leaves of the register tree, whose routed
+# wires come out later than estimated, and their hold times reach 0.67 ns
+# at the slow corner. Their capture clock pins get 0.5 ns of hold
+# uncertainty for this repair alone, in place of the 0.05 ns of the
+# constraints; the next stage reads the constraints again.
+set memory_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
+if {[llength $memory_clock_pins] != 13} {
+  error "expected the clock pins of 13 memories, found [llength $memory_clock_pins]"
+}
+set_clock_uncertainty -hold 0.5 $memory_clock_pins
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 detailed_placement
 optimize_mirroring

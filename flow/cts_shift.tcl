@@ -6,7 +6,7 @@ set corners_used {fast}
 source flow/setup.tcl
 
 read_db $build_dir/5_1_cts_func.odb
-source $platform_dir/setRC.tcl
+set_flow_rc
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc

@@ -2,7 +2,7 @@ set corners_used {slow fast}
 source flow/setup.tcl
 
 read_db $build_dir/5_3_route.odb
-source $platform_dir/setRC.tcl
+set_flow_rc
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
@@ -30,9 +30,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 close $spare_map
 
-# hand-off parasitics and the flow's own timing summary
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
+# hand-off parasitics, nominal and at the slow and fast corners, and the
+# flow's own timing summary on them
+extract_corners $build_dir/6_final
 
 set report [open $build_dir/reports/6_final.rpt w]
 puts $report [format "extracted: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" \

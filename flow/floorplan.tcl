@@ -18,10 +18,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Scan, the clock tree, repair and spares grow the synthesized area by
-# about 30%, which stands in for the routed area until a routed run exists.
+# Scan, the clock tree, repair and spares grow the synthesized area to the
+# routed area: 1.444 times in run r08 (1.408 mm2 routed from 0.975 mm2
+# synthesized), so the core is sized for 1.45 times.
 set synth_area [cell_area]
-set routed_area [expr {1.3 * $synth_area}]
+set routed_area [expr {1.45 * $synth_area}]
 
 # Halos beyond the core edge or in the 30 um gaps between macros take no
 # room of their own. What they take inside the core does not change with

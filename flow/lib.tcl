@@ -350,3 +350,67 @@ proc cell_area {} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   return [expr {$area / ($units * $units)}]
 }
+
+# Wire and via RC for every estimate of the flow. The platform's file
+# gives a via a tenth of the resistance that the technology LEF gives it
+# (2 against 20 ohm a cut on Via1 to Via4), and sign-off's interconnect
+# corners take the capacitance 12% higher at the slow corner and 12% lower
+# at the fast one. On the platform's figures the flow read the routed
+# setup slack 0.28 ns better than sign-off did (run r08).
+proc set_flow_rc {} {
+  set scale [dict create slow 1.12 typ 1.0 fast 0.88]
+  set text [read [set file [open $::platform_dir/setRC.tcl]]]
+  close $file
+  set layers {}
+  foreach {- layer res cap} [regexp -all -inline {set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
+    lappend layers $layer $res $cap
+  }
+  set wires {}
+  foreach {- kind res cap} [regexp -all -inline {set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $text] {
+    lappend wires $kind $res $cap
+  }
+  if {[llength $layers] != 15 || [llength $wires] != 6} {
+    error "set_flow_rc: the platform's RC file no longer reads as five layers and two wire kinds"
+  }
+  foreach corner $::corners_used {
+    set factor [dict get $scale $corner]
+    foreach {layer res cap} $layers {
+      set_layer_rc -layer $layer -resistance $res -capacitance [expr {$cap * $factor}] -corner $corner
+    }
+    foreach {kind res cap} $wires {
+      set_wire_rc -$kind -resistance $res -capacitance [expr {$cap * $factor}] -corner $corner
+    }
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+        set_layer_rc -via [$layer getName] -resistance [expr {[$layer getResistance] / 1000.0}] -corner $corner
+      }
+    }
+  }
+}
+
+# Extraction with the kit's rules, then one SPEF a corner: the nominal
+# file, and copies whose capacitance unit carries sign-off's interconnect
+# corner (1.12 at slow, 0.88 at fast), each read for its own corner. A
+# single extraction in a session of two corners gives both the nominal
+# wires. Returns the files written, nominal first.
+proc extract_corners {base} {
+  set scale [dict create slow 1.12 typ 1.0 fast 0.88]
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $base.spef
+  set file [open $base.spef]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+    error "extract_corners: $base.spef has no '*C_UNIT 1 PF' line"
+  }
+  set written [list $base.spef]
+  foreach corner $::corners_used {
+    set name ${base}_$corner.spef
+    set file [open $name w]
+    puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $scale $corner] PF"]
+    close $file
+    read_spef -corner $corner $name
+    lappend written $name
+  }
+  return $written
+}

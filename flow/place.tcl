@@ -10,7 +10,7 @@ if {$step eq "global"} {
 } else {
   read_db $build_dir/4_1_global.odb
 }
-source $platform_dir/setRC.tcl
+set_flow_rc
 set_dont_use $dont_use_cells
 
 # The flow's constraints leave scan_en free, so that repair buffers its

@@ -3,6 +3,7 @@
 # Prints WNS, TNS, the worst paths and the failing endpoints of each unit.
 
 source flow/kit.tcl
+source flow/lib.tcl
 
 set mode func
 set corner slow
@@ -13,14 +14,16 @@ foreach name {mode corner delay} {
   }
 }
 
+set corners_used [list $corner]
+define_corners $corner
 foreach lib $libs($corner) {
-  read_liberty $lib
+  read_liberty -corner $corner $lib
 }
 read_db $::env(ODB)
 
 # Once the tree is built the clocks are propagated, and routed wires give
 # the parasitics where they exist.
-source $platform_dir/setRC.tcl
+set_flow_rc
 if {[llength [get_cells -quiet clkbuf_*]] > 0} {
   set ::clock_tree_built 1
 }
