@@ -89,18 +89,22 @@ and macros.
 DRC and LVS
 -----------
 
-LVS passes (24 of 24 items). The DRC deck's front-end and well rule sets,
-and five of the six parts of its maximum rule set, found nothing. The sixth
-part was still running after 75 minutes when this record was written, so
-the run's verdict line is not on record. The back-end rules gave 1,054 markers. Of these, 810 are
-Pad.fR markers of the kit's bond pad against its I/O cell, which sign-off
-notes and does not count. The other 244 are TopVia2 markers (TV2.a 84,
-TV2.b 160) at three joints of the pad straps and the core ring, near (354,
-1266), (2517, 2546) and (2547, 1117) um, where the grid's via arrays
-overlap. The density rules found 62
+LVS passes (24 of 24 items). The DRC check failed after 7,521 s with 254
+counted violations, and the run ended with its verdict line (last line of
+``runs/r08_signoff.txt``)::
+
+   SIGNOFF FAIL guillemot (not signed off): 22 passed; failed: rtl, crossings, antenna, drc, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+The front-end and well rule sets and all six parts of the maximum rule set
+found nothing. Of the back-end markers, 810 are Pad.fR markers of the kit's
+bond pad against its I/O cell, which sign-off notes and does not count. It
+counts 192 TopVia2 violations (TV2.a 42, TV2.b 150) at three joints of the
+pad straps and the core ring, near (354, 1266), (2517, 2546) and (2547,
+1117) um, where the grid's via arrays overlap. The density rules found 62
 windows under the minimum after fill (M2Fil.h 25, M3Fil.h 13, M4Fil.h 8,
 M5Fil.h 15, and one M2.j): the fill is placed in tiles clear of the routed
-wires and does not reach the gaps between them.
+wires and does not reach the gaps between them. The record check erred,
+because ``runs/signoff.csv`` did not exist yet.
 
 Own checks on the same database: scan shift passes (8 chains of 1,262 to
 1,263 flops, 3 lockup latches, 2,526 cycles), the four-state run passes (16

@@ -17,10 +17,9 @@ Figures come from run r08: the database and GDS that commit 8cc01a4 builds,
 and the whole sign-off run on them with that commit's configuration; the
 picture is that database. Later commits add configuration entries and
 scripts that this run did not use (runs/r08). The design is **not signed
-off**: checks fail, and every miss stands in `signoff/pending`. One of the
-six parts of the DRC deck's additional rules was still running after 75
-minutes when this page was written, so the run's last line is not on
-record; the other five parts found nothing.
+off**: checks fail, and every miss stands in `signoff/pending`. The run
+ended with `SIGNOFF FAIL guillemot (not signed off): 22 passed; failed: rtl,
+crossings, antenna, drc, slack, clocks, electrical, record`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -37,7 +36,7 @@ record; the other five parts found nothing.
 | Grid current density | 70% of the DC limits | 25% at most (VSS Metal1 rails) | `make check-current` |
 | Antenna | clean | 23 nets over the ratio (up to 400 for 200) | signoff antenna |
 | Slew, capacitance | Liberty's and the SDC's limits | 1,441 pins over slew at slow (memory BIST nets that synthesis merged across all 13 memories), 25 memory outputs over capacitance | signoff electrical |
-| DRC, LVS, fill, seal ring | clean | LVS passes; DRC 244 TopVia2 markers at three grid joints and 62 density windows after fill | signoff drc, lvs |
+| DRC, LVS, fill, seal ring | clean | LVS passes; DRC 254: 192 TopVia2 at three grid joints and 62 density windows after fill | signoff drc, lvs |
 | Bench, gate-level simulation, equivalence | every run passes | pass on RTL, the synthesized and the final netlist; final netlist proved equal to the synthesized one | signoff bench, gatesim, equiv |
 | Coverage | 90% of lines and branches | 97.8% and 96.3% | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 in control logic | pass; seven survivors listed | signoff mutants, runs/m01 |
