@@ -260,9 +260,51 @@ proc add_top_vias {net box} {
   lassign $box x0 y0 x1 y1
   set pitch 1.96
   set margin 1.0
+
+  # A mesh strap that pdngen ran into the ring under this box already has
+  # its own cuts there, on another grid. New cuts keep the TopVia2 space
+  # (1.06 um) from every cut in place.
+  set keep [expr {[dbu 0.45] + [dbu 1.06]}]
+  set cuts {}
+  foreach other [[ord::get_db_block] getNets] {
+    if {![$other isSpecial]} {
+      continue
+    }
+    foreach wire [$other getSWires] {
+      foreach shape [$wire getWires] {
+        if {![$shape isVia] || [$shape xMax] + $keep <= [dbu $x0] || [$shape xMin] - $keep >= [dbu $x1]
+            || [$shape yMax] + $keep <= [dbu $y0] || [$shape yMin] - $keep >= [dbu $y1]} {
+          continue
+        }
+        set other_via [$shape getTechVia]
+        if {$other_via eq "NULL"} {
+          set other_via [$shape getBlockVia]
+        }
+        lassign [$shape getViaXY] origin_x origin_y
+        foreach cut [$other_via getBoxes] {
+          if {[[$cut getTechLayer] getName] eq "TopVia2"} {
+            lappend cuts [list [expr {$origin_x + [$cut xMin]}] [expr {$origin_y + [$cut yMin]}] \
+              [expr {$origin_x + [$cut xMax]}] [expr {$origin_y + [$cut yMax]}]]
+          }
+        }
+      }
+    }
+  }
+
   for {set x [expr {$x0 + $margin}]} {$x <= $x1 - $margin} {set x [expr {$x + $pitch}]} {
     for {set y [expr {$y0 + $margin}]} {$y <= $y1 - $margin} {set y [expr {$y + $pitch}]} {
-      odb::dbSBox_create $swire $via [dbu $x] [dbu $y] STRIPE
+      set clear 1
+      foreach cut $cuts {
+        lassign $cut cut_x0 cut_y0 cut_x1 cut_y1
+        if {[dbu $x] + $keep > $cut_x0 && [dbu $x] - $keep < $cut_x1
+            && [dbu $y] + $keep > $cut_y0 && [dbu $y] - $keep < $cut_y1} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        odb::dbSBox_create $swire $via [dbu $x] [dbu $y] STRIPE
+      }
     }
   }
 }
