@@ -155,7 +155,9 @@ Second review
      - The allocator also drops a hit whose slot lies within 53 slots of a
        queued hit or busy tracker with the same band and pattern and a start
        bin within one.
-     - bench ``workload`` (records and ``EVENTS`` against the model)
+     - bench ``workload`` (records and ``EVENTS`` against the model);
+       bench ``slots`` (three frames a slot, a packet starting one frame
+       into its slot hits in two successive slots and arms one tracker)
    * - S3
      - A band reset stops the band's bin stream, so its trackers never
        finish and band B gets no tracker.

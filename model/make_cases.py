@@ -59,7 +59,7 @@ class Stream:
 
 class Case:
     def __init__(self, name, summary, settings, streams, action=0, coef=None, fifo_policy=0,
-                 bin_checks=(), log_checks=(), expect_records=None):
+                 bin_checks=(), log_checks=(), expect_records=None, trackers=None):
         self.name = name
         self.summary = summary
         self.settings = settings
@@ -70,6 +70,7 @@ class Case:
         self.bin_checks = list(bin_checks)
         self.log_checks = list(log_checks)
         self.expect_records = expect_records
+        self.trackers = trackers
 
 
 def random_payload(rng, length):
@@ -80,8 +81,9 @@ class Planner:
     # header tones are kept off every other tone where possible, because two tones on one bin
     # can cancel a hop or flip a header bit
 
-    def __init__(self, rng):
+    def __init__(self, rng, slot_frames=1):
         self.rng = rng
+        self.slot_frames = slot_frames
         self.placed = {}
         self.packets = []
 
@@ -97,9 +99,9 @@ class Planner:
             if any(other.band == band and other.pattern == packet.pattern and abs(other.slot - slot) <= 53
                    and abs(other.start - packet.start) <= 2 for other in self.packets):
                 continue
-            parts = {name: widen(cells, guard) for name, cells in packet.cells(1).items()}
+            parts = {name: widen(cells, guard) for name, cells in packet.cells(self.slot_frames).items()}
             # the reference bin of a fragment that is not sent must stay quiet to be seen as erased
-            quiet = {(packet.first_payload_frame(1) + 2 * k + half, packet.fragments[k])
+            quiet = {(packet.first_payload_frame(self.slot_frames) + 2 * k + half, packet.fragments[k])
                      for k in packet.erased for half in range(2)}
             header = parts["replica1"] | parts["replica2"] | widen(quiet, ERASED_GUARD)
             every = header | parts["payload"]
@@ -244,6 +246,42 @@ def fifo_full(rng):
                 settings, streams, fifo_policy=1, expect_records=FIFO_WORDS // 4)
 
 
+# Slots of three frames, because a tracker that closes a hop after every second frame still
+# reads slots of two right. Every first replica starts 17 slots before its band does, so each
+# hit comes from the last seven hops and the case stays short enough for the main list.
+LONG_SLOT_FRAMES = 3
+LONG_FIRST_SLOT = -17
+LONG_AMPLITUDE = 1400.0
+LONG_THRESHOLD = 700
+LONG_SOFT_SHIFT = 17
+
+
+def long_slots(rng):
+    settings = Settings(slot_frames=LONG_SLOT_FRAMES, patterns=7, threshold=LONG_THRESHOLD,
+                        soft_shift=LONG_SOFT_SHIFT)
+    plan = Planner(rng, LONG_SLOT_FRAMES)
+
+    def place(band, length, **options):
+        return plan.packet(band, LONG_FIRST_SLOT, length, 7, amplitude=LONG_AMPLITUDE, **options)
+
+    # each band's packets end on different frames, so the decoder order is fixed
+    band_a = [place(0, 1), place(0, 2), place(0, 3), place(0, 4, frame_offset=1)]
+    band_b = [place(1, 1), place(1, 2), place(1, 3)]
+    # band B runs 1.5 frames behind, so its set comes well after band A's
+    streams = {0: [Stream(0, packet_frames(band_a, LONG_SLOT_FRAMES), band_a)],
+               1: [Stream(384, packet_frames(band_b, LONG_SLOT_FRAMES), band_b)]}
+    return Case("long_slots",
+                "Slots of three frames, with seven packets in flight whose hits take trackers 0 to 6: four "
+                "on band A, found in one set, then three on band B, found in the set of a slot that ends 1.5 "
+                "frames later. Every first replica starts 17 slots before its band, so each hit comes from "
+                "its last seven hops. One band A packet starts one frame into a slot. Its hops straddle two "
+                "slots, so it lifts the sums of two successive slots and the second hit is dropped as a "
+                "duplicate. Its header reads right, and its payload is read one frame early and is not "
+                "expected to decode correctly. The other packets are aligned to slots and decode "
+                "correctly.",
+                settings, streams, trackers=7)
+
+
 def mbist_traffic(rng):
     plan = Planner(rng)
     cut = plan.packet(0, 0, 2, 7)
@@ -254,7 +292,7 @@ def mbist_traffic(rng):
                 packet_settings(7), streams, action=3)
 
 
-CASES = [workload, full_scale, frames_aligned, fifo_full, mbist_traffic]
+CASES = [workload, full_scale, frames_aligned, fifo_full, mbist_traffic, long_slots]
 
 
 # model runs
@@ -347,9 +385,11 @@ def self_check(built, runs):
     for segment, packet in transmitted(built):
         complete = packet.last_frame(built.case.settings.slot_frames) < segment.frames
         found = None
+        # a packet that starts inside a slot can be found one slot late
+        slots = (packet.slot + 23, packet.slot + 24) if packet.frame_offset else (packet.slot + 23,)
         for number, record in enumerate(records):
             if (record.band == packet.band and record.pattern == packet.pattern
-                    and record.slot == packet.slot + 23 and abs(record.start - packet.start) <= 1
+                    and record.slot in slots and abs(record.start - packet.start) <= 1
                     and number not in matched):
                 found = number
                 break
@@ -410,7 +450,14 @@ def clean(built, runs, report, extra, problems):
             if built.case.fifo_policy == 1:
                 continue
             return False
-        if packet.bin_offset:
+        if packet.frame_offset:
+            # both slots that the packet straddles must hit, so that one hit is dropped
+            hits = [any(pattern == packet.pattern and abs(start - packet.start) <= 1
+                        for pattern, start, _ in entry["segment"].hits.get(slot, []))
+                    for slot in (packet.slot + 23, packet.slot + 24)]
+            if not all(hits):
+                return False
+        if packet.bin_offset or packet.frame_offset:
             continue
         if entry["bit_errors"] != len(entry["lost_bits"]):
             return False
@@ -418,6 +465,8 @@ def clean(built, runs, report, extra, problems):
             return False
         if packet.payload_amplitude < packet.amplitude and not entry["symbol_errors"]:
             return False
+    if built.case.trackers is not None and max(run.most_busy for run in runs) != built.case.trackers:
+        return False
     if built.case.action in (1, 2) and not built.reset_check[0] & 0xFF:
         return False
     if built.case.fifo_policy == 1:
@@ -538,6 +587,8 @@ def describe(built, runs, report, records, events_mask):
                  f"seed {packet.seed}, LEN {packet.length}")
         if packet.erased:
             line += f", fragments {sorted(packet.erased)} not sent"
+        if packet.frame_offset:
+            line += f", starts {packet.frame_offset} frame into its slot"
         if entry["record"] is not None:
             line += f", record from tracker {entry['record'].tracker} at start bin {entry['record'].start}."
         elif not entry["complete"]:

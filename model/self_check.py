@@ -81,7 +81,7 @@ def cases():
             print(f"{built.case.name:16} {'AB'[packet.band]:4} {packet.pattern:7} {packet.start:6} "
                   f"{packet.length:3} {snr:7.1f} {'yes':>7} {entry['bit_errors']:7} {errors:>11} "
                   f"{str(record.erased_fragments):>7}")
-            if not packet.bin_offset:
+            if not packet.bin_offset and not packet.frame_offset:
                 expect(entry["bit_errors"] == len(entry["lost_bits"]), f"{built.case.name}: payload errors")
                 expect(sorted(record.erased_fragments) == sorted(packet.erased),
                        f"{built.case.name}: erasures")

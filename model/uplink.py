@@ -86,7 +86,8 @@ def encode(payload):
 
 class Packet:
     def __init__(self, band, pattern, start, slot, seed, payload,
-                 amplitude=2000.0, erased=(), bin_offset=0.0, payload_amplitude=None, rng=None):
+                 amplitude=2000.0, erased=(), bin_offset=0.0, payload_amplitude=None, rng=None,
+                 frame_offset=0):
         self.band = band
         self.pattern = pattern
         self.start = start
@@ -98,6 +99,8 @@ class Packet:
         self.payload_amplitude = amplitude if payload_amplitude is None else payload_amplitude
         self.erased = set(erased)
         self.bin_offset = bin_offset
+        # frames by which the packet starts after its slot's first frame
+        self.frame_offset = frame_offset
         self.header = header_bits(seed, self.length)
         self.symbols = encode(self.payload)
         self.fragments = fragment_bins(seed, start, self.length + 1)
@@ -106,13 +109,13 @@ class Packet:
         self.fragment_phase = rng.uniform(0, 2 * np.pi, (self.length + 1, 2))
 
     def first_payload_frame(self, slot_frames):
-        return (self.slot + 51) * slot_frames
+        return (self.slot + 51) * slot_frames + self.frame_offset
 
     def last_frame(self, slot_frames):
         return self.first_payload_frame(slot_frames) + 2 * self.length + 1
 
     def second_replica_frame(self, slot_frames):
-        return (self.slot + 26) * slot_frames
+        return (self.slot + 26) * slot_frames + self.frame_offset
 
     def cells(self, slot_frames):
         parts = {"replica1": set(), "replica2": set(), "payload": set()}
@@ -138,8 +141,8 @@ class Packet:
                 bin_index = (self.start + hop_offset(self.pattern, hop)) % 256
                 phase = self.replica_phase[replica] + hop_phase[hop]
                 value = amplitude * np.exp(1j * phase)
-                for frame in range((first_slot + hop) * slot_frames,
-                                   (first_slot + hop + 1) * slot_frames):
+                first_frame = (first_slot + hop) * slot_frames + self.frame_offset
+                for frame in range(first_frame, first_frame + slot_frames):
                     result.append((frame, bin_index, value))
 
         first = self.first_payload_frame(slot_frames)

@@ -42,15 +42,28 @@ in traffic in the ``fullscale`` run. These survive and are open:
    * - 15
      - ``host_fifo.sv:54``, drop count while ``START`` clears the FIFO
      - needs a full FIFO and a record in the same cycle as ``START``
-   * - 90
-     - ``tracker_context.sv:255``, ``closing`` inverted
-     - every packet case has one frame per slot, where the flag is set on
-       every frame; a case with two or more frames per slot would show it
    * - 102
      - ``tracker.sv:182``, a band reset not freeing tracker 2
-     - the reset run checks that a band reset frees that band's trackers,
-       and the mutant still passes; not yet explained
+     - in the synthesized netlist that the mutant is drawn on, the stuck bit
+       only keeps tracker 2's pending engine request alive across a band
+       reset; state and CRC flag read the band's live signal directly. The
+       extra job writes only tracker 2's own memory area, which its next
+       allocation overwrites, and delays other jobs by tens of cycles
+       against a frame of slack, so no pin shows it. A version that never
+       frees tracker 2 fails the ``reset`` run (``STATUS`` 0x401 after both
+       resets), applied by hand.
    * - 103
      - ``search_sequencer.sv:190``, group slot captured on the wrong row
      - shows only for a hit in the last group of a set followed at once by a
        queued set, which needs a packet at start bin 248 or above
+
+Mutant 90 (``tracker_context.sv:255``, ``closing`` inverted) is caught by
+the ``slots`` run of the extra bench (three frames a slot, seven trackers,
+a packet starting mid-slot), which was added afterwards. Applied by hand to
+the synthesized form that the mutation check uses, tracker 6 closes a hop
+after every second frame and the run fails with 12 errors (``EVENTS``
+0x00010808 for 0x00000907, a header CRC error, tracker 6's record missing);
+``workload`` and ``fullscale`` pass with it. With two frames a slot the
+mutant behaves as the design does, so the case has three. The extra bench
+does not count at a release. The mutation check itself has not been run
+with the new run yet.

@@ -143,9 +143,10 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock tree"
 
-# a full packet FIFO needs about 384 frames of packets, far over the main
-# bench's time budget, so it runs as a bench of its own
+# A full packet FIFO needs about 384 frames of packets, and three frames a
+# slot with a packet starting mid-slot another 113 frames (14 s), which the
+# main bench's 40 s budget cannot hold, so both run as a bench of their own.
 [[extra_bench]]
 top = "guillemot_tb"
 files = ["tb/spi_host.sv", "tb/radio_source.sv", "tb/guillemot_tb.sv"]
-plusargs = ["+test=fifo"]
+plusargs = ["+test=fifo", "+test=slots"]

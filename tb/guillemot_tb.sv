@@ -1416,6 +1416,14 @@ module guillemot_tb;
     play_case("frames_aligned");
   endtask
 
+  // Slots of three frames with seven trackers in use at once, so that tracker 6 reads a
+  // header whose hops last longer than two frames.
+  task automatic run_slots();
+    play_case("long_slots");
+    check(most_trackers == int'(params[24]),
+          $sformatf("at most %0d trackers were seen in use, the model has %0d", most_trackers, params[24]));
+  endtask
+
   // A full FIFO needs about 65 records and 50 ms of traffic, so this run stays out of
   // the main list.
   task automatic run_fifo();
@@ -1443,6 +1451,7 @@ module guillemot_tb;
     case (test_name)
       "spi", "reset": limit_ns = 4.0e6;
       "fullscale", "frames": limit_ns = 6.0e6;
+      "slots": limit_ns = 18.0e6;
       "fifo": limit_ns = 60.0e6;
       default: limit_ns = 16.0e6;
     endcase
@@ -1466,6 +1475,7 @@ module guillemot_tb;
       "reset": run_reset();
       "fullscale": run_fullscale();
       "frames": run_frames();
+      "slots": run_slots();
       "fifo": run_fifo();
       default: fail({"unknown run ", test_name});
     endcase
