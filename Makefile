@@ -60,7 +60,7 @@ $(eval $(call stamp,cts,$(BUILD_DIR)/4_place.odb $(SETUP) $(SDC) flow/cts.tcl fl
 $(eval $(call stamp,grt,$(BUILD_DIR)/5_1_cts.odb $(SETUP) $(SDC) flow/global_route.tcl,threads $(THREADS)))
 $(eval $(call stamp,route,$(BUILD_DIR)/5_2_grt.odb $(SETUP) $(SDC) flow/route.tcl,threads $(THREADS)))
 $(eval $(call stamp,closing,$(BUILD_DIR)/5_3_route.odb $(SETUP) $(SDC) flow/closing.tcl,threads $(THREADS)))
-$(eval $(call stamp,final,$(BUILD_DIR)/5_3_route.odb $(SETUP) $(SDC) flow/final.tcl,))
+$(eval $(call stamp,final,$(BUILD_DIR)/5_4_closing.odb $(SETUP) $(SDC) flow/final.tcl,))
 $(eval $(call stamp,gds,$(BUILD_DIR)/6_final.odb flow/gds.py flow/kit.tcl,))
 $(eval $(call stamp,place_timing,$(BUILD_DIR)/4_place.odb flow/kit.tcl $(SDC) flow/report_timing.tcl,))
 $(eval $(call stamp,picture,$(BUILD_DIR)/6_final.odb flow/picture.tcl,))
@@ -93,8 +93,6 @@ $(BUILD_DIR)/5_2_grt.odb: $(STAMPS)/grt.sha | $(LOGS) $(REPORTS)
 $(BUILD_DIR)/5_3_route.odb: $(STAMPS)/route.sha | $(LOGS) $(REPORTS)
 	$(OPENROAD) flow/route.tcl > $(LOGS)/5_3_route.log 2>&1 || (tail -20 $(LOGS)/5_3_route.log; false)
 
-# The closing round is kept out of the chain to the final database for now:
-# the router stops on its own wires at the memory tie nets (DRT-1010).
 $(BUILD_DIR)/5_4_closing.odb: $(STAMPS)/closing.sha | $(LOGS) $(REPORTS)
 	$(OPENROAD) flow/closing.tcl > $(LOGS)/5_4_closing.log 2>&1 || (tail -20 $(LOGS)/5_4_closing.log; false)
 

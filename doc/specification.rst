@@ -422,30 +422,32 @@ macros, halos and the corner keep-out leave::
 
 Utilization counts the standard cells of the routed design (logic, scan,
 clock tree, repair buffers and spares, but not fill, decap or tap cells).
-Until a routed figure exists, the cell area is the synthesized area times
-1.3 for scan, tree, repair and spares.
+The routed cell area is taken as the synthesized area times 1.45, the growth
+that the first routed run measured (1.408 mm2 from 0.975 mm2, a factor of
+1.444).
 
 .. list-table:: Core size at 8 lanes
    :header-rows: 1
 
    * - Term
      - Area (mm2)
-   * - synthesized cells, 0.973, times 1.3
-     - 1.265
+   * - synthesized cells, 0.975, times 1.45
+     - 1.414
    * - divided by 0.53
-     - 2.387
+     - 2.668
    * - macros
      - 1.569
    * - halos inside the core
-     - 0.495
+     - 0.490
    * - corner keep-out
      - 0.090
-   * - total, side 2,131 um
-     - 4.541
+   * - total, side 2,195 um
+     - 4.817
 
-The side is rounded up to the row and track grid, 2,147.04 um, which leaves a
-free core area of 2.455 mm2. The pad ring adds 393.12 um on each side, so the
-die is 2,934 um square.
+The side is rounded up to the row and track grid, 2,207.52 um (73 steps of
+30.24 um), which leaves a free core area of 2.722 mm2. The pad ring adds
+393.12 um on each side, so the die is 2,994 um square.
+
 Macros stand in six rows in R0 (pins down) or MX (pins up), facing three logic
 channels.
 

@@ -36,45 +36,63 @@ foreach net [$block getNets] {
   }
 }
 
+# master and place of every cell
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+foreach inst [$block getInsts] {
+  set placed([$inst getName]) [cell_state $inst]
+}
+
+# Slew and load are repaired here and not after global routing, where
+# every buffer routed the design again (13 legalizations in 30 minutes,
+# run r10). Without a repair on routed wires the BIST nets to all 13
+# memories stayed on one 4x buffer each (1.1 pF, 4.6 ns of slew, run r08).
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+
+# Only new and resized cells move in legalization. A cell moved under the
+# routed wires of other nets shorts to them, and the first trial of this
+# round left 460,000 violations to the router.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [info exists placed($name)] && $placed($name) eq [cell_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 summary $report "repaired, on the extracted wires and estimates for changed nets"
 
-# The router reads some of its own wires at memory and pad pins back from
-# a saved database as diagonal (DRT-1010) and stops, so every net on such
-# a pin is routed again with the changed ones.
-proc on_block_pin {net} {
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [$master isPad]} {
-      return 1
-    }
-  }
-  return 0
-}
-
+# Every signal wire is routed again from the guides, which the incremental
+# global route renews for the changed nets. The router keeps no wire that
+# it reads back from a database: in a first trial it routed every net over
+# the old wires (160,000 violations a third of the way through the first
+# pass), and some of its wires at memory and pad pins read back as
+# diagonal (DRT-1010).
 set changed 0
-set at_pins 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  set moved [expr {![info exists before($name)] || $before($name) ne [net_state $net]}]
-  if {$moved || [on_block_pin $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr [expr {$moved ? "changed" : "at_pins"}]
+  if {![info exists before($name)] || $before($name) ne [net_state $net]} {
+    incr changed
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
-puts $report "nets routed again: $changed changed, $at_pins more at memory and pad pins"
+puts $report "nets changed by the repair: $changed"
 global_route -end_incremental
 
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -82,13 +82,6 @@ sta::redirect_file_end
 # hour without finishing.
 estimate_parasitics -global_routing
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
-
-# Slew and load on the routed wires. Without this step the BIST nets that
-# run to all 13 memories were left on one 4x buffer each (1.1 pF, a slew
-# of 4.6 ns at sign-off), and memory data outputs drove more than their
-# 64 fF (run r08). It comes after the setup repair, whose unbuffering can
-# undo a fan-out tree.
-repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
