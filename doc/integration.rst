@@ -75,8 +75,9 @@ Hand-off views
      - ``guillemot.lef``
    * - gate-level netlist, with and without supply pins
      - ``6_final.v``, ``6_final_pg.v``
-   * - parasitics (nominal extraction)
-     - ``6_final.spef``
+   * - parasitics, nominal and at the slow and fast corners (capacitance
+       1.12 and 0.88 times nominal)
+     - ``6_final.spef``, ``6_final_slow.spef``, ``6_final_fast.spef``
    * - constraints as the flow last read them
      - ``6_final.sdc``, and ``constraints/`` by mode
    * - scan chain map
@@ -84,6 +85,7 @@ Hand-off views
    * - spare-cell map
      - ``spare_cells.tsv``
 
-Liberty views of the die and SPEF at each corner are not built yet. The
-sign-off run extracts each corner itself and leaves its SPEF files in
-``build/signoff/guillemot/parasitics/``.
+The slow and fast files differ from the nominal one only in their
+capacitance unit. Liberty views of the die are not built, because the die
+is the whole chip with its pad ring. The sign-off run extracts each corner
+itself and leaves its SPEF files in ``build/signoff/guillemot/parasitics/``.
