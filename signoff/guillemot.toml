@@ -131,13 +131,6 @@ scheme = "other"
 from = ["u_core.spi_enable"]
 reason = "arms the SCK-domain resets; it changes only while spi_cs_n is high, when SCK does not run"
 
-# The sequencer hands over start bins that are multiples of the lane count,
-# so synthesis finds the low three bits of pending_start always set and
-# removes their flops.
-[[retimed]]
-registers = ["u_core.u_search.u_hit_stage.pending_start*"]
-reason = "group_start is a multiple of N_LANES, so bits 2 to 0 of group_start - 1 are constant and synthesis drops their flops"
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
