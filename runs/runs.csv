@@ -6,4 +6,5 @@ r04,bd5b352,placement,8,64996,1.264,-3.131,-1860.8,,0,,r04_placement.rst
 r05,295e527,placement,8,64996,1.264,-0.131,-0.225,,0,,r05_placement_repair.rst
 r06,8a37eb2,placement,8,,1.278,-0.126,-0.243,,0,,r06_scan_enable.rst
 r07,45f389b,global route,8,,1.386,-0.105,-0.111,-0.238,0,,r07_clock_tree.rst
-r08,8cc01a4,sign-off (routed),8,64996,1.408,-0.382,-7.701,-0.331,0,,r08_first_route.rst
+r08,8cc01a4,sign-off (routed),8,64996,1.408,-0.382,-7.701,-0.331,0,254,r08_first_route.rst
+r09,b81a39e,make signoff (clean checkout),8,64996,1.408,-0.390,-7.727,-0.333,0,192,r09_make_signoff.rst
