@@ -539,10 +539,19 @@ cells only. Global routing runs with the capacity of Metal2 reduced by 65%,
 Metal3 by 50% and Metal4 and Metal5 by 15%, and must end without overflow
 before detailed routing starts. The memories' LEF views carry no antenna
 figures, so every memory input gets an antenna diode beside its pin, and
-every gate that a memory output drives gets one beside it. The router's
-antenna repair covers the rest. Decap cells fill the free rows before
-detailed routing, which keeps Metal1 clear of them, and plain fill takes the
-gaps narrower than a decap cell. A closing round on the routed database
-repairs the last setup, hold and antenna faults and routes only the nets
-that changed again. The GDS adds the seal ring and metal and active fill to
+every gate that a memory output drives gets one beside it. Antenna repair
+after global routing and, with diodes, after detailed routing covers the
+rest. Decap cells fill the free rows before detailed routing, which keeps
+Metal1 clear of them, and plain fill takes the gaps narrower than a decap
+cell. A closing round on the routed database repairs slew, load, setup and
+hold on the extracted wires of each corner, keeps every unchanged cell in
+place, and routes all signal nets again from the renewed guides, because
+the router does not reuse wires that it reads back from a database.
+
+Every estimate and extraction of the flow takes the via resistance of the
+technology LEF (20 ohm a cut on Via1 to Via4) and the capacitance of the
+interconnect corners: 1.12 times nominal at the slow corner and 0.88 times
+at the fast one. The clock tree stage repairs hold with 0.5 ns of hold
+uncertainty at the memories' clock pins, whose routed clock arrives later
+than the placement estimate shows. The GDS adds the seal ring and metal and active fill to
 the density rules in the top cell.

@@ -8,3 +8,4 @@ r06,8a37eb2,placement,8,,1.278,-0.126,-0.243,,0,,r06_scan_enable.rst
 r07,45f389b,global route,8,,1.386,-0.105,-0.111,-0.238,0,,r07_clock_tree.rst
 r08,8cc01a4,sign-off (routed),8,64996,1.408,-0.382,-7.701,-0.331,0,254,r08_first_route.rst
 r09,b81a39e,make signoff (clean checkout),8,64996,1.408,-0.390,-7.727,-0.333,0,192,r09_make_signoff.rst
+r10,7023d3a,routed (before closing round; partial sign-off),8,64996,1.441,-0.001,-0.001,-0.037,0,,r10_flow_rc.rst

@@ -13,47 +13,61 @@ standard cells.
 
 ## Status
 
-Figures come from run r08: the database and GDS that commit 8cc01a4 builds,
-and the whole sign-off run on them with that commit's configuration; the
-picture is that database. Later commits add configuration entries and
-scripts that this run did not use (runs/r08). The design is **not signed
-off**: checks fail, and every miss stands in `signoff/pending`. The run
-ended with `SIGNOFF FAIL guillemot (not signed off): 22 passed; failed: rtl,
-crossings, antenna, drc, slack, clocks, electrical, record`.
+Figures come from two runs. Run r09 is `make signoff` from a clean checkout
+of commit b81a39e: the flow from RTL to the filled GDS and the whole
+sign-off run, which ended with `SIGNOFF FAIL guillemot (not signed off): 23
+passed; failed: rtl; open: antenna, drc, slack, clocks, electrical`
+(runs/r09). Run r10 is the flow of commit 7023d3a (RC calibrated to the
+technology LEF and the interconnect corners, memory hold margin, mended
+grid vias, a core sized for the routed area) through detailed routing,
+with sign-off's placement, antenna, slack, clocks and electrical checks and
+the own layout and simulation checks on a final database written from the
+routed one (runs/r10). Its closing round had not finished when this page
+was written, so r10 has no DRC, LVS, IR or power figure. The picture is the
+r10 layout. The design is **not signed off**; every miss stands in
+`signoff/pending`.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | r09 (b81a39e, whole run) | r10 (7023d3a, routed, partial) |
 |---|---|---|---|
-| Core clock | 8.474 ns (118 MHz) at the slow corner with 5% OCV, hold at every corner | setup -0.382 ns (66 endpoints, func and bist, slow); hold -0.331 / -0.224 / -0.170 ns at slow / typical / fast (19 to 85 endpoints, memory data inputs) | runs/r08 |
-| Size | about 32,000 instances planned; 64,000 ceiling (1.5 times in synthesis) | 64,996 logic cells at 8 lanes, size check passes; planned size corrected | signoff size, runs/r01 |
-| Search throughput | at least 278 hypotheses per 1,000 cycles | 332.3 | bench `workload`, RTL |
-| Utilization | 53% of the free core area, routed cells | 57.4% (1.408 of 2.455 mm2, antenna diodes counted) | `make check-layout`, runs/r08 |
-| Pads | 64, 16 a side, 6 VDD and 6 VSS core pads | as specified | `make check-layout` |
-| Scan | eight balanced chains, shift at 25 MHz | 1,262 to 1,263 flops, 3 lockup latches; shift simulation passes on the final netlist | `make check-scan` |
-| Four-state reset | no control output unknown after reset | 16 outputs known from the first cycle after reset | `make check-four-state` |
-| Spare cells | about 2% of instances, every row within 200 um | 1,652 cells in 118 groups (1.83%), farthest row point 176 um | `make check-layout` |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, 5.19 m of wire, no router violation | signoff routing |
-| Static IR drop | 1.6% at the workload power | passes | signoff ir |
-| Grid current density | 70% of the DC limits | 25% at most (VSS Metal1 rails) | `make check-current` |
-| Antenna | clean | 23 nets over the ratio (up to 400 for 200) | signoff antenna |
-| Slew, capacitance | Liberty's and the SDC's limits | 1,441 pins over slew at slow (memory BIST nets that synthesis merged across all 13 memories), 25 memory outputs over capacitance | signoff electrical |
-| DRC, LVS, fill, seal ring | clean | LVS passes; DRC 254: 192 TopVia2 at three grid joints and 62 density windows after fill | signoff drc, lvs |
-| Bench, gate-level simulation, equivalence | every run passes | pass on RTL, the synthesized and the final netlist; final netlist proved equal to the synthesized one | signoff bench, gatesim, equiv |
-| Coverage | 90% of lines and branches | 97.8% and 96.3% | signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control logic | pass; seven survivors listed | signoff mutants, runs/m01 |
-| Metal-only ECO | XOR on metal only | not built | open |
+| Core clock | 8.474 ns (118 MHz) at the slow corner with 5% OCV, hold at every corner | setup -0.390 ns (77 endpoints, func and bist); hold -0.333 / -0.225 / -0.171 ns at slow / typical / fast on memory inputs | setup -0.0008 ns (1 endpoint); hold -0.005 ns at fast in func and bist, -0.037 ns at fast in shift (8 endpoints) |
+| Size | about 32,000 instances planned; 64,000 ceiling | 64,996 logic cells at 8 lanes, size check passes; planned size corrected (runs/r01) | same netlist |
+| Search throughput | at least 278 hypotheses per 1,000 cycles | 332.3 (bench `workload`) | same RTL |
+| Utilization | 53% of the free core area, routed cells | 57.4% (1.408 of 2.455 mm2), fails | 53.0% (1.441 of 2.722 mm2) |
+| Outline | frozen with the RTL | die 2,934 um square | die 2,994 um, core 2,207.52 um square |
+| Pads | 64, 16 a side, 6 VDD and 6 VSS core pads | as specified | as specified |
+| Scan | eight balanced chains, shift at 25 MHz | 1,262 to 1,263 flops, 3 lockup latches; shift simulation passes | the same |
+| Four-state reset | no control output unknown after reset | 16 outputs known from the first cycle | the same |
+| Spare cells | about 2% of instances, every row within 200 um | 1,652 cells in 118 groups (1.83%), 176 um at most | 1,862 cells in 133 groups (2.02%), 165.7 um at most |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, 5.19 m of wire, no router violation | Metal2 to Metal5, no router violation |
+| Static IR drop | 1.6% at the workload power | 0.49% (5.9 mV); 93.0 mW at the typical corner | not run |
+| Grid current density | 70% of the DC limits | 25.4% at most (VSS Metal1 rails) | not run |
+| Antenna | clean | 25 nets over the ratio | clean |
+| Slew, capacitance | Liberty's and the SDC's limits | 1,370 pins over slew at slow, 28 over capacitance | 910 over slew (memory BIST nets, 2.99 ns), 31 over capacitance |
+| Clock slew | 150 ps at typical | 205 ps on 2 pins | 288 ps on 3 pins |
+| DRC, LVS, fill, seal ring | clean | LVS passes; DRC 192, all TopVia2 at grid joints; fill density passes | not run |
+| Bench, gate-level simulation, equivalence | every run passes | pass on RTL, the synthesized and the final netlist; final netlist equal to the synthesized one; rtl check errs on 8 registers | not run |
+| Coverage | 90% of lines and branches | 97.8% and 96.3% | 98.4% and 97.0% with the extra bench (CI run of aac7866) |
+| Mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 17 of 20 | 26 of 30, 18 of 20 (CI run of aac7866); survivors listed in runs/m01 |
+| Metal-only ECO | XOR on metal only | not built | not built |
 
 Closed: specification and review table, reference model, RTL (frozen, see
-below), testbench and coverage, constraints by mode, the flow from synthesis
-to a filled GDS with seal ring, spare cells, scan chains with their shift
-simulation, the four-state reset simulation, grid current density, IR drop,
-LVS and routing. Open: setup and hold misses, slew and capacitance after
-routing, 23 antenna nets, DRC (grid vias at three joints, fill density),
-utilization over its target, the closing round on
-the routed database (it stops on DRT-1010, runs/r08), the metal-only ECO,
-and seven mutant survivors.
+below), testbench and coverage, constraints by mode, the flow from
+synthesis to a filled GDS with seal ring, run by one `make signoff`, spare
+cells, scan chains with their shift simulation, the four-state reset
+simulation, grid current density, IR drop, LVS, routing, fill density, and
+in r10 utilization and antennas. Open: the closing round's result (slew
+and load, the last setup and hold misses), clock slew on three pins, DRC
+and LVS on the r10 layout (the grid-via fix is unchecked by the DRC deck),
+the rtl check's 8 registers (an RTL change), the metal-only ECO, and six
+mutant survivors.
 
-The RTL is frozen as it stands in the commit of this page. Later changes to the logic are made
-as ECOs on the routed database, with the RTL change as a patch.
+The RTL is frozen as it stands in the commit of this page. Later changes to
+the logic need a reason from a report, a review or a failing test, and are
+made as ECOs on the routed database with the RTL change as a patch. The
+outline is frozen with it: a core of 2,207.52 um square in a die of 2,994 um
+square (8.96 mm2), which gives 53% utilization of the free core area for a
+routed cell area of 1.45 times the synthesized one (the growth measured in
+run r08). Sign-off holds the die area to it as a goal.
 
 ## Layout of the repository
 
@@ -83,9 +97,9 @@ the same count.
 |---|---|
 | `make synth` | `build/guillemot/1_synth.v` |
 | `make place` | floorplan, power grid, scan and placement, `build/guillemot/4_place.odb` and timing report |
-| `make final` | clock tree, global and detailed routing, `build/guillemot/6_final.odb` and the hand-off views |
+| `make final` | clock tree, global and detailed routing, the closing round, `build/guillemot/6_final.odb` and the hand-off views |
 | `make gds` | `build/guillemot/6_final.gds` with seal ring and fill |
-| `make signoff` | the whole `signoff run` and every own check with its bad input (hours) |
+| `make signoff` | the whole `signoff run` and every own check with its bad input (about four hours from a clean checkout, run r09); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make picture` | `build/guillemot/guillemot.png` of the final database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, `signoff run --early` and the floorplan check |
