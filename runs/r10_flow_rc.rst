@@ -113,6 +113,10 @@ Own checks on the same database: the layout check passes (53.0% of 2.722
 mm2; 64 pads, 16 a side; 1,862 spare cells in 133 groups, 2.02%, farthest
 row point 165.7 um), the scan shift simulation passes on its netlist (8
 chains of 1,262 to 1,263 flops, 3 lockup latches), and so does the
-four-state run (16 outputs known from the first cycle). DRC, LVS, routing,
-power, IR, gate-level simulation and equivalence were not run on this
+four-state run (16 outputs known from the first cycle).
+
+A second partial sign-off run on the same database and its GDS passed
+grid, equiv, macros, gatesim, power (93.5 mW), ir (0.58%, 6.9 mV), routing
+(no violation, 5.19 m of wire, 612,145 vias) and lvs (25 of 25 items). The
+DRC, the rtl check and the current-density check were not run on this
 layout.

@@ -20,10 +20,10 @@ passed; failed: rtl; open: antenna, drc, slack, clocks, electrical`
 (runs/r09). Run r10 is the flow of commit 7023d3a (RC calibrated to the
 technology LEF and the interconnect corners, memory hold margin, mended
 grid vias, a core sized for the routed area) through detailed routing,
-with sign-off's placement, antenna, slack, clocks and electrical checks and
-the own layout and simulation checks on a final database written from the
-routed one (runs/r10). Its closing round had not finished when this page
-was written, so r10 has no DRC, LVS, IR or power figure. The picture is the
+with sign-off's checks other than DRC, the RTL and bench groups and the
+record, and the own layout and simulation checks, on a final database and
+GDS written from the routed one (runs/r10). Its closing round had not
+finished when this page was written, and r10 has no DRC figure. The picture is the
 r10 layout. The design is **not signed off**; every miss stands in
 `signoff/pending`.
 
@@ -38,14 +38,14 @@ r10 layout. The design is **not signed off**; every miss stands in
 | Scan | eight balanced chains, shift at 25 MHz | 1,262 to 1,263 flops, 3 lockup latches; shift simulation passes | the same |
 | Four-state reset | no control output unknown after reset | 16 outputs known from the first cycle | the same |
 | Spare cells | about 2% of instances, every row within 200 um | 1,652 cells in 118 groups (1.83%), 176 um at most | 1,862 cells in 133 groups (2.02%), 165.7 um at most |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, 5.19 m of wire, no router violation | Metal2 to Metal5, no router violation |
-| Static IR drop | 1.6% at the workload power | 0.49% (5.9 mV); 93.0 mW at the typical corner | not run |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, 5.19 m of wire, no router violation | Metal2 to Metal5, 5.19 m of wire, 612,145 vias, no router violation |
+| Static IR drop | 1.6% at the workload power | 0.49% (5.9 mV); 93.0 mW at the typical corner | 0.58% (6.9 mV); 93.5 mW |
 | Grid current density | 70% of the DC limits | 25.4% at most (VSS Metal1 rails) | not run |
 | Antenna | clean | 25 nets over the ratio | clean |
 | Slew, capacitance | Liberty's and the SDC's limits | 1,370 pins over slew at slow, 28 over capacitance | 910 over slew (memory BIST nets, 2.99 ns), 31 over capacitance |
 | Clock slew | 150 ps at typical | 205 ps on 2 pins | 288 ps on 3 pins |
-| DRC, LVS, fill, seal ring | clean | LVS passes; DRC 192, all TopVia2 at grid joints; fill density passes | not run |
-| Bench, gate-level simulation, equivalence | every run passes | pass on RTL, the synthesized and the final netlist; final netlist equal to the synthesized one; rtl check errs on 8 registers | not run |
+| DRC, LVS, fill, seal ring | clean | LVS passes; DRC 192, all TopVia2 at grid joints; fill density passes | LVS passes (25 of 25); DRC not run |
+| Bench, gate-level simulation, equivalence | every run passes | pass on RTL, the synthesized and the final netlist; final netlist equal to the synthesized one; rtl check errs on 8 registers | gate-level runs and equivalence pass; rtl not run |
 | Coverage | 90% of lines and branches | 97.8% and 96.3% | 98.4% and 97.0% with the extra bench (CI run of aac7866) |
 | Mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 17 of 20 | 26 of 30, 18 of 20 (CI run of aac7866); survivors listed in runs/m01 |
 | Metal-only ECO | XOR on metal only | not built | not built |
@@ -57,7 +57,7 @@ cells, scan chains with their shift simulation, the four-state reset
 simulation, grid current density, IR drop, LVS, routing, fill density, and
 in r10 utilization and antennas. Open: the closing round's result (slew
 and load, the last setup and hold misses), clock slew on three pins, DRC
-and LVS on the r10 layout (the grid-via fix is unchecked by the DRC deck),
+on the r10 layout (the grid-via fix is unchecked by the DRC deck),
 the rtl check's 8 registers (an RTL change), the metal-only ECO, and six
 mutant survivors.
 
