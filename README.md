@@ -20,9 +20,10 @@ passed; failed: rtl; open: antenna, drc, slack, clocks, electrical`
 (runs/r09). Run r10 is the flow of commit 7023d3a (RC calibrated to the
 technology LEF and the interconnect corners, memory hold margin, mended
 grid vias, a core sized for the routed area) through detailed routing,
-with sign-off's checks other than DRC, the RTL and bench groups and the
-record, and the own layout and simulation checks, on a final database and
-GDS written from the routed one (runs/r10). Its closing round had not
+with sign-off's placement, antenna, parasitics, slack, clocks, electrical,
+corners, grid, macros, routing, power, ir, lvs, gatesim and equiv checks
+and the own layout and simulation checks, on a final database and GDS
+written from the routed one (runs/r10). Its closing round had not
 finished when this page was written, and r10 has no DRC figure. The picture is the
 r10 layout. The design is **not signed off**; every miss stands in
 `signoff/pending`.
