@@ -85,3 +85,9 @@ load_ff = 10000
 [[goal]]
 figure = "bench_hypotheses_per_kcycle"
 min = 278
+
+# outline frozen with the RTL: a 2,994 um square die around a 2,207.52 um
+# square core, which gives 53% utilization of the free core area
+[[goal]]
+figure = "die_area_um2"
+max = 8964036

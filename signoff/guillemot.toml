@@ -143,9 +143,3 @@ reason = "lockup latches where a scan chain changes clock tree"
 top = "guillemot_tb"
 files = ["tb/spi_host.sv", "tb/radio_source.sv", "tb/guillemot_tb.sv"]
 plusargs = ["+test=fifo", "+test=slots"]
-
-# the frozen outline: a 2,207.52 um core for 53% utilization of the free
-# area at 1.45 times the synthesized cell area, in a 2,994 um die
-[[goal]]
-figure = "die_area_um2"
-max = 8964036
