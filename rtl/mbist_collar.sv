@@ -30,7 +30,10 @@ module mbist_collar #(
   // a 256-deep macro sits out the upper half of every march element
   assign in_range = 32'(op_addr) < DEPTH;
 
-  // operation register beside the macro
+  // Operation register beside the macro. Every collar keeps its own copy:
+  // merged, one register drove the BIST pins of all 13 macros over the whole
+  // core and broke the pins' slew and capacitance limits.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_bist_en <= 1'b0;
@@ -59,7 +62,9 @@ module mbist_collar #(
 
   assign sram_bist_din = {WIDTH{data_bit}};
 
-  // read data reaches the wrapper output three cycles after the op
+  // read data reaches the wrapper output three cycles after the op; kept
+  // per collar for the same reason as the operation register
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_pipe <= 3'b000;

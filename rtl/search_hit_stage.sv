@@ -42,7 +42,10 @@ module search_hit_stage
   logic                        pending_band;
   logic [15:0]                 pending_slot;
   logic [10:0]                 pending_pattern;
-  logic [7:0]                  pending_start;
+  // Groups start on multiples of N_LANES, so only the group number is held;
+  // the low bits of a group's start are always zero.
+  localparam int GROUP_BITS = 8 - $clog2(N_LANES);
+  logic [GROUP_BITS-1:0]       pending_group;
 
   logic [CANDIDATES-1:0]       lowest;
   logic [INDEX_BITS-1:0]       lowest_index;
@@ -81,7 +84,7 @@ module search_hit_stage
       pending_band <= group_band;
       pending_slot <= group_slot;
       pending_pattern <= group_pattern;
-      pending_start <= group_start - 8'd1;
+      pending_group <= group_start[7 -: GROUP_BITS];
     end
   end
 
@@ -120,7 +123,8 @@ module search_hit_stage
     if (|pending) begin
       hit_band <= pending_band;
       hit_pattern <= pending_pattern;
-      hit_start <= pending_start + 8'(lowest_index);
+      // candidate c is start bin group_start - 1 + c
+      hit_start <= {pending_group, {(8 - GROUP_BITS){1'b0}}} - 8'd1 + 8'(lowest_index);
       hit_slot <= pending_slot;
       hit_sum <= lowest_sum;
     end
