@@ -45,7 +45,13 @@ set core_side [expr {sqrt($macro_area + $halo_area + $keepout * $keepout + $rout
 # The side rounds up to a whole number of 30.24 um steps (63 sites, 8 rows),
 # and the macro rows need at least 1,850 um.
 set step 30.24
-set core_side [expr {max(ceil($core_side / $step), ceil(1850.0 / $step)) * $step}]
+set sized_side [expr {max(ceil($core_side / $step), ceil(1850.0 / $step)) * $step}]
+
+# The outline was frozen with the RTL at 73 steps (2,207.52 um). The side
+# that the sizing above asks for is reported beside it; the utilization
+# checks of the placement and of the final layout judge the difference.
+set frozen_steps 73
+set core_side [expr {$frozen_steps * $step}]
 
 # Pad ring of 320 um (seal ring and bond pads 140, pads 180), then at least
 # 60 um for the core ring. The core corner sits on the same 30.24 um grid,
@@ -76,7 +82,7 @@ set report [open $build_dir/reports/2_floorplan.rpt w]
 puts $report [format "synthesized cells %.0f um2, routed estimate %.0f um2" $synth_area $routed_area]
 puts $report [format "macros %.0f um2, halos in the core %.0f um2 (%.0f in full), keep-out %.0f um2" $macro_area $halo_area $full_halo_area [expr {$keepout * $keepout}]]
 puts $report [format "side %.2f um before rounding" [expr {sqrt($macro_area + $halo_area + $keepout * $keepout + $routed_area / 0.53)}]]
-puts $report [format "core %.2f um square at %.2f um, die %.0f um" $core_side $core_origin $die]
+puts $report [format "core %.2f um square at %.2f um (frozen; the sizing asks for %.2f um), die %.0f um" $core_side $core_origin $sized_side $die]
 puts $report [format "free core area %.0f um2" [free_core_area]]
 dict for {wrapper placement} [macro_layout $core_side] {
   set inst [find_macro $wrapper]
