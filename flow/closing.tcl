@@ -1,4 +1,4 @@
-# Closing round on the routed database: design and timing repair on the
+# Closing ECO on the routed database: design and timing repair on the
 # extracted wires of each corner, then only the nets that changed are
 # routed again.
 set corners_used {slow fast}
@@ -11,9 +11,15 @@ read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
+set start_time [clock seconds]
 
-file mkdir $build_dir/closing
-extract_corners $build_dir/closing/routed
+# The routing stage extracts in its own session after writing the database.
+# Extraction here would reorder the routed wires and drop the router's
+# patches, which the router then reports everywhere once it reads them back.
+foreach corner $corners_used {
+  read_spef -corner $corner $build_dir/closing/routed_$corner.spef
+}
+
 set report [open $build_dir/reports/5_4_closing.rpt w]
 proc summary {report label} {
   puts $report [format "%s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $label \
@@ -26,7 +32,8 @@ summary $report routed
 proc net_state {net} {
   set state {}
   foreach iterm [$net getITerms] {
-    lappend state [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation] [[$iterm getInst] getOrient]
+    set inst [$iterm getInst]
+    lappend state [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
   }
   return [lsort $state]
 }
@@ -44,19 +51,15 @@ foreach inst [$block getInsts] {
   set placed([$inst getName]) [cell_state $inst]
 }
 
-# Slew and load are repaired here and not after global routing, where
-# every buffer routed the design again (13 legalizations in 30 minutes,
-# run r10). Without a repair on routed wires the BIST nets to all 13
-# memories stayed on one 4x buffer each (1.1 pF, 4.6 ns of slew, run r08).
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+summary $report repaired
 
 # Only new and resized cells move in legalization. A cell moved under the
-# routed wires of other nets shorts to them, and the first trial of this
-# round left 460,000 violations to the router.
+# routed wires of other nets shorts to them.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -70,57 +73,93 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-summary $report "repaired, on the extracted wires and estimates for changed nets"
+summary $report legalized
 
-# Every signal wire is routed again from the guides, which the incremental
-# global route renews for the changed nets. The router keeps no wire that
-# it reads back from a database: in a first trial it routed every net over
-# the old wires (160,000 violations a third of the way through the first
-# pass), and some of its wires at memory and pad pins read back as
-# diagonal (DRT-1010).
-set changed 0
+# wires of the nets whose pins, cells or places changed
+set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {![info exists before($name)] || $before($name) ne [net_state $net]} {
-    incr changed
+  if {[info exists before($name)] && $before($name) eq [net_state $net]} {
+    continue
   }
+  lappend changed $net
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts $report "nets changed by the repair: $changed"
+puts $report "nets routed again: [llength $changed]"
 global_route -end_incremental
 
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-detailed_route \
-  -output_drc $build_dir/reports/5_4_closing_drc.rpt \
-  -verbose 1
+
+# A pin that an untouched net reaches over an old wire can lose its access
+# point next to a new cell (DRT-1231). Those nets lose their wires too and
+# the router runs once more.
+proc route_changed {name} {
+  if {![catch {detailed_route -output_drc $::build_dir/reports/$name.rpt -verbose 1} message]} {
+    return
+  }
+  puts "detailed_route stopped: $message"
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set count 0
+  foreach inst [regexp -all -inline {[^ ]+(?=/)} $message] {
+    set cell [[ord::get_db_block] findInst $inst]
+    if {$cell eq "NULL"} {
+      continue
+    }
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error $message
+  }
+  puts "wires removed from $count nets without pin access"
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -output_drc $::build_dir/reports/${name}_access.rpt -verbose 1
+}
+route_changed 5_4_closing_drc
 
 # antenna faults on the new wires, as in the routing stage
 set round 0
 while {[check_antennas] && $round < 3} {
   incr round
   remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend locked $inst
+    }
+  }
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route \
-    -output_drc $build_dir/reports/5_4_closing_drc_$round.rpt \
-    -verbose 1
+  detailed_route -output_drc $build_dir/reports/5_4_closing_drc_$round.rpt -verbose 1
 }
 puts $report "antenna repair rounds: $round"
 check_antennas -report_file $build_dir/reports/5_4_antennas.rpt
+puts $report [format "run time %.1f minutes" [expr {([clock seconds] - $start_time) / 60.0}]]
 
 write_db $build_dir/5_4_closing.odb
-
-extract_corners $build_dir/closing/closed
-summary $report closed
 puts $report [format "cell area %.0f um2, free core area %.0f um2, utilization %.1f%%" \
   [cell_area] [free_core_area] [expr {100.0 * [cell_area] / [free_core_area]}]]
 close $report

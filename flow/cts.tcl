@@ -129,6 +129,70 @@ foreach inst [$block getInsts] {
   }
 }
 puts "memory clock buffers: $memory_count"
+
+# The tree builder leaves a few registers on branch nets between its
+# buffers, where the branch wire runs several hundred microns (288 ps of
+# clock slew at the typical corner on three such registers, run r10). Each
+# one joins the nearest leaf net of its own tree that has room under the
+# fanout limit.
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    set net [[$inst findITerm X] getNet]
+    lassign [$inst getLocation] x y
+    lappend leaf_nets [list $net [clock_root [[$inst findITerm A] getNet]] $x $y]
+  }
+}
+set moved 0
+foreach net [$block getNets] {
+  set driver ""
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      incr buffers
+    } elseif {[regexp {^sg13g2_s?df} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
+  }
+  if {$driver eq "" || $buffers == 0 || $registers eq ""} {
+    continue
+  }
+  if {![string match clkbuf_* [$driver getName]] || [string match clkbuf_leaf_* [$driver getName]]} {
+    continue
+  }
+  set root [clock_root $net]
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach leaf $leaf_nets {
+      lassign $leaf leaf_net leaf_root leaf_x leaf_y
+      if {$leaf_root ne $root || [llength [$leaf_net getITerms]] > 8} {
+        continue
+      }
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf_net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts "no leaf net with room for [[$iterm getInst] getName]"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+    puts [format "register %s from branch net %s to leaf net %s, %.1f um away" \
+      [[$iterm getInst] getName] [$net getName] [$best getName] [um $best_distance]]
+  }
+}
+puts "registers moved from branch nets to leaf nets: $moved"
+
 global_connect
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -150,8 +214,11 @@ report_clock_skew
 report_clock_min_period
 puts $report [sta::redirect_string_end]
 
-# setup first, then hold with a small margin at both corners; the macro
-# inputs need the most hold delay at the fast corner
+# Slew and load again with the tree in place and the same margin as in
+# placement, then setup, then hold with a small margin at both corners; the
+# macro inputs need the most hold delay at the fast corner
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
 

@@ -17,7 +17,10 @@ set report [open $build_dir/reports/5_1_cts.rpt a]
 puts $report [format "shift mode, fast corner: hold WNS %.3f ns, TNS %.3f ns before repair" \
   [worst_slack -min] [total_negative_slack -min]]
 
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+# Placement estimates read these paths early: repaired with 0.05 ns in
+# hand, the SPI address hand-over still missed by 0.037 ns at sign-off
+# (run r10), so this repair keeps 0.2 ns.
+repair_timing -hold -hold_margin 0.2 -max_buffer_percent 5
 detailed_placement
 check_placement -verbose
 global_connect

@@ -399,7 +399,7 @@ proc cell_area {} {
 # corners take the capacitance 12% higher at the slow corner and 12% lower
 # at the fast one. On the platform's figures the flow read the routed
 # setup slack 0.28 ns better than sign-off did (run r08).
-proc set_flow_rc {} {
+proc set_flow_rc {{scenes {}}} {
   set scale [dict create slow 1.12 typ 1.0 fast 0.88]
   set text [read [set file [open $::platform_dir/setRC.tcl]]]
   close $file
@@ -414,17 +414,23 @@ proc set_flow_rc {} {
   if {[llength $layers] != 15 || [llength $wires] != 6} {
     error "set_flow_rc: the platform's RC file no longer reads as five layers and two wire kinds"
   }
-  foreach corner $::corners_used {
+  # scenes of a second mode take the RC of the corner that they name
+  if {$scenes eq ""} {
+    foreach corner $::corners_used {
+      dict set scenes $corner $corner
+    }
+  }
+  dict for {scene corner} $scenes {
     set factor [dict get $scale $corner]
     foreach {layer res cap} $layers {
-      set_layer_rc -layer $layer -resistance $res -capacitance [expr {$cap * $factor}] -corner $corner
+      set_layer_rc -layer $layer -resistance $res -capacitance [expr {$cap * $factor}] -corner $scene
     }
     foreach {kind res cap} $wires {
-      set_wire_rc -$kind -resistance $res -capacitance [expr {$cap * $factor}] -corner $corner
+      set_wire_rc -$kind -resistance $res -capacitance [expr {$cap * $factor}] -corner $scene
     }
     foreach layer [[ord::get_db_tech] getLayers] {
       if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
-        set_layer_rc -via [$layer getName] -resistance [expr {[$layer getResistance] / 1000.0}] -corner $corner
+        set_layer_rc -via [$layer getName] -resistance [expr {[$layer getResistance] / 1000.0}] -corner $scene
       }
     }
   }

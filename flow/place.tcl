@@ -161,9 +161,12 @@ if {$step eq "global"} {
   exit
 }
 
-# repair and legalization
+# repair and legalization. Placement estimates come out under the routed
+# wires: memory outputs estimated within their 64 fF limit reached 79 fF at
+# sign-off (run r10). Slew and load are repaired with 20% kept in hand, so
+# that the Liberty limits that sign-off reads still hold once routed.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 # repair_design builds the fan-out trees of the control registers from
 # single-strength buffers; sizing them up closes most of the setup misses

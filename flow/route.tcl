@@ -34,3 +34,8 @@ puts "antenna repair rounds after detailed routing: $round"
 check_antennas -report_file $build_dir/reports/5_3_antennas.rpt
 
 write_db $build_dir/5_3_route.odb
+
+# per-corner parasitics for the closing round, extracted after the database
+# is written, since extraction reorders the wires in memory
+file mkdir $build_dir/closing
+extract_corners $build_dir/closing/routed
