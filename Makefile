@@ -175,7 +175,7 @@ check-current-bad: $(BUILD_DIR)/6_final.odb
 
 # The whole sign-off run and the project's own checks. Every part runs,
 # and the target fails when any of them failed.
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 12
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-layout check-layout-bad check-scan check-four-state check-sim-bad check-current \

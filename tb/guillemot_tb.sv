@@ -1336,6 +1336,7 @@ module guillemot_tb;
     play_case("full_scale");
     band_reset_first_sample();
     band_b_reset_in_traffic();
+    missed_hop_frame();
   endtask
 
   // A band reset is followed by a tone that starts with the first strobe allowed,
@@ -1411,9 +1412,134 @@ module guillemot_tb;
     write(CTRL, 32'h0);
   endtask
 
+  // A one-frame tone at bin 81 lifts one start bin per pattern in the set of its slot
+  // (start bin 254 for pattern 0), and THRESHOLD is raised again before the next set,
+  // so the bench knows which trackers take hits. Coefficients are all 1.0 here.
+  localparam real BURST_BIN = 81.0;
+  localparam real BURST_AMPLITUDE = 8000.0;
+  localparam logic [31:0] BURST_THRESHOLD = 32'd64;
+  localparam logic [31:0] NO_HITS = 32'h1FFF;
+  localparam int THREE_FRAME_CHECK = 63;
+
+  // frames_done keeps the count of the last stream until the next one starts
+  task automatic start_stream(input int band);
+    if (band == 0) begin
+      radio_a.start(spi.cs_rise_time + 500.5);
+      wait (radio_a.driving);
+    end else begin
+      radio_b.start(spi.cs_rise_time + 500.5);
+      wait (radio_b.driving);
+    end
+  endtask
+
+  task automatic wait_frames(input int band, input int count);
+    if (band == 0)
+      wait (radio_a.frames_done >= count);
+    else
+      wait (radio_b.frames_done >= count);
+    wait_ns(CHECK_READ_NS);
+  endtask
+
+  // SLOT_FRAMES drops from 2 to 1 between the two frames of a slot in which tracker 0
+  // reads hop 1 of the second replica, so the tracker never sees the hop's last frame
+  // and must be freed by the bins of the next slot.
+  task automatic missed_hop_frame();
+    write(SLOT_FRAMES, 32'd2);
+    write(PATTERNS, 32'd1);
+    write(THRESHOLD, BURST_THRESHOLD);
+    write(EVENTS, 32'h0);
+    radio_a.clear();
+    radio_a.add_burst(BURST_BIN, BURST_AMPLITUDE, 1);
+    write(CTRL, RUN | BAND_EN_A);
+    start_stream(0);
+
+    // hit in the set of slot 0, replica 2 from slot 3 (frames 6 and 7)
+    wait_frames(0, 2);
+    write(THRESHOLD, NO_HITS);
+    expect_read(EVENTS, 32'h1, 32'hFFFF_FFFF, "EVENTS after the hit of slot 0");
+    expect_read(STATUS, 32'h0100, 32'hFF00, "STATUS with tracker 0 on the hit of slot 0");
+
+    // hop 1 is slot 4, frames 8 and 9
+    wait_frames(0, 9);
+    expect_read(STATUS, 32'h0100, 32'hFF00, "STATUS with tracker 0 in hop 1");
+    write(SLOT_FRAMES, 32'd1);
+    wait_frames(0, 11);
+    expect_read(STATUS, 32'h0000, 32'hFF00, "STATUS a slot after tracker 0 missed the last frame of hop 1");
+    expect_read(EVENTS, 32'h1, 32'hFFFF_FFFF, "EVENTS after a tracker missed a hop's last frame");
+    radio_a.stop();
+    write(CTRL, 32'h0);
+  endtask
+
+  // Band B starts four frames and two samples after band A, so its slot numbers run four
+  // behind and each of its slots ends while band A's set of the same moment is searched.
+  // Band A's hit at start bin 254 lies in the last group of its set, and band B's queued
+  // set follows at once. The hit must keep band A's slot, or its tracker sees a later
+  // slot than the replica allows and is freed.
+  task automatic last_group_hit();
+    real started;
+    write(CTRL, 32'h0);
+    rectangular_loaded = 1'b0;
+    fill_coefficients(16'h7FFF);
+    write(SLOT_FRAMES, 32'd1);
+    write(PATTERNS, 32'd1);
+    write(THRESHOLD, NO_HITS);
+    write(EVENTS, 32'h0);
+    radio_a.clear();
+    radio_b.clear();
+    radio_a.add_burst(BURST_BIN, BURST_AMPLITUDE, 5);
+    write(CTRL, RUN | BAND_EN_A | BAND_EN_B);
+    start_stream(0);
+    started = $realtime;
+    radio_b.start(started + (4.0 * 256.0 + 2.0) * SAMPLE_NS - 20.0);
+
+    wait_frames(0, 5);
+    write(THRESHOLD, BURST_THRESHOLD);
+    wait_frames(0, 6);
+    write(THRESHOLD, NO_HITS);
+    check(radio_b.frames_done == 2, $sformatf("band B has sent %0d frames, not 2, when band A has sent 6",
+                                              radio_b.frames_done));
+    expect_read(EVENTS, 32'h1, 32'hFFFF_FFFF, "EVENTS after the hit at start bin 254");
+    expect_read(STATUS, 32'h0100, 32'hFF00, "STATUS with tracker 0 on the hit at start bin 254");
+    wait_frames(0, 7);
+    expect_read(STATUS, 32'h0100, 32'hFF00, "STATUS a slot after a hit in the last group of a set");
+    radio_a.stop();
+    radio_b.stop();
+    write(CTRL, 32'h0);
+  endtask
+
+  // Slots of three frames with seven trackers busy. Seven patterns each hit once in the
+  // set of slot 0, so trackers 0 to 6 read the second replica from slot 3 (frame 9) on,
+  // over noise-free silence, and close hop 23 at the end of slot 26 (frame 80). Up to
+  // then all seven stay busy and no header has been checked.
+  task automatic three_frame_slots();
+    write(CTRL, 32'h0);
+    write(SLOT_FRAMES, 32'd3);
+    write(PATTERNS, 32'd7);
+    write(THRESHOLD, BURST_THRESHOLD);
+    write(EVENTS, 32'h0);
+    radio_a.clear();
+    radio_b.clear();
+    radio_a.add_burst(BURST_BIN, BURST_AMPLITUDE, 1);
+    write(CTRL, RUN | BAND_EN_A);
+    start_stream(0);
+
+    wait_frames(0, 4);
+    write(THRESHOLD, NO_HITS);
+    expect_read(EVENTS, 32'h7, 32'hFFFF_FFFF, "EVENTS after seven hits in one set");
+    expect_read(STATUS, 32'h7F00, 32'hFF00, "STATUS with trackers 0 to 6 on the hits of slot 0");
+    wait_frames(0, THREE_FRAME_CHECK);
+    expect_read(STATUS, 32'h7F00, 32'hFF00, "STATUS in hop 18 of the second replica, slots of three frames");
+    expect_read(EVENTS, 32'h7, 32'hFFFF_FFFF, "EVENTS in hop 18 of the second replica, slots of three frames");
+    radio_a.stop();
+    write(CTRL, 32'h0);
+  endtask
+
   task automatic run_frames();
     zero_for_one = 1'b1;
     play_case("frames_aligned");
+    zero_for_one = 1'b0;
+    last_group_hit();
+    three_frame_slots();
   endtask
 
   // Slots of three frames with seven trackers in use at once, so that tracker 6 reads a
@@ -1450,7 +1576,8 @@ module guillemot_tb;
 
     case (test_name)
       "spi", "reset": limit_ns = 4.0e6;
-      "fullscale", "frames": limit_ns = 6.0e6;
+      "fullscale": limit_ns = 8.0e6;
+      "frames": limit_ns = 16.0e6;
       "slots": limit_ns = 18.0e6;
       "fifo": limit_ns = 60.0e6;
       default: limit_ns = 16.0e6;

@@ -47,6 +47,7 @@ module radio_source (
   int tone_count = 0;
   real tone_bin [MAX_TONES];
   real tone_amplitude [MAX_TONES];
+  int tone_frame [MAX_TONES];
   int clip_count = 0;
 
   initial begin
@@ -83,6 +84,17 @@ module radio_source (
     if (tone_count < MAX_TONES) begin
       tone_bin[tone_count] = bin;
       tone_amplitude[tone_count] = amplitude;
+      tone_frame[tone_count] = -1;
+      tone_count++;
+    end
+  endfunction
+
+  // a tone in one frame of the stream only
+  function automatic void add_burst(input real bin, input real amplitude, input int frame_index);
+    if (tone_count < MAX_TONES) begin
+      tone_bin[tone_count] = bin;
+      tone_amplitude[tone_count] = amplitude;
+      tone_frame[tone_count] = frame_index;
       tone_count++;
     end
   endfunction
@@ -110,6 +122,8 @@ module radio_source (
     in_phase = 0.0;
     quadrature = 0.0;
     for (int i = 0; i < tone_count; i++) begin
+      if (tone_frame[i] >= 0 && tone_frame[i] != n / 256)
+        continue;
       angle = 2.0 * PI * tone_bin[i] * real'(position) / 256.0;
       in_phase += tone_amplitude[i] * $cos(angle);
       quadrature += tone_amplitude[i] * $sin(angle);

@@ -70,6 +70,16 @@ square (8.96 mm2), which gives 53% utilization of the free core area for a
 routed cell area of 1.45 times the synthesized one (the growth measured in
 run r08). Sign-off holds the die area to it as a goal.
 
+Two logic changes came after the freeze, each with a sign-off report as its
+reason, and both rebuild the design from synthesis. The search hit stage
+holds only the group number of a pending start, because the rtl check of
+run r09 found eight `hit_start` registers whose netlist differs from the RTL
+from a random start. Every memory collar keeps its own BIST operation and
+check registers, because synthesis had merged them into one set whose nets
+ran to all 13 macros and broke the BIST pins' slew limit (910 pins in run
+r10). The floorplan keeps the frozen core side and reports the side that
+the new netlist would ask for.
+
 ## Layout of the repository
 
 | Folder | Content |
