@@ -631,6 +631,17 @@ values are zero, when ``(P(c) in frame 0 + P(c) in frame 1) >> 16`` is below
 A band's reset, or the clearing of its ``BAND_EN`` bit, frees that band's
 trackers and removes its queued hits.
 
+From its hit on, a tracker follows the slots of its band. The second replica
+starts three slots after the slot of the hit, hop ``r`` ends with the last
+frame of slot ``3 + r`` after it, and the payload starts 28 slots after it. A
+tracker that receives the bins of a later slot while it still waits for one
+of these events is freed, with no record, no count in ``EVENTS`` and no
+interrupt. This is how a tracker ends that misses the last frame of a hop,
+which happens when ``SLOT_FRAMES`` is lowered during a slot: the energy stage
+decides at the first bin of a frame whether the frame ends the slot, while
+the tracker compares each bin's frame number with the current
+``SLOT_FRAMES``. In the payload the tracker no longer checks the slots.
+
 Decoder
 ~~~~~~~
 
@@ -678,6 +689,32 @@ Outcome where requests meet
      - Datapath reset at once, contents lost, FIFO emptied.
    * - Chip reset in a frame
      - Frame ignored, see SPI reset.
+   * - ``SLOT_FRAMES`` lowered during a slot
+     - A tracker that misses the last frame of a hop is freed at the next
+       slot, see trackers above.
    * - Band reset in traffic
      - Band's receiver, channelizer, slots, trackers and queued hits
        cleared. The other band is not disturbed.
+
+Revision with Gray-coded band B gain
+------------------------------------
+
+In the revision made by the metal-only ECO, band B's front end takes its gain
+step as a two-bit Gray code. ``FE_CTRL`` bits 5 and 4 (``fe_gain_b``) keep
+their binary value and read back as written, while the pins carry the code
+in the row below. Band A and every other field and pin are unchanged. ``ID``
+reads the same revision (0x01) in both variants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Clock
+     - Function
+   * - ``fe_gain_b[1:0]``
+     - out
+     - async
+     - Front-end gain step of band B in Gray code: ``fe_gain_b[1]`` is
+       ``FE_CTRL[5]`` and ``fe_gain_b[0]`` is ``FE_CTRL[5]`` xor
+       ``FE_CTRL[4]``.
