@@ -2,18 +2,56 @@ Integration notes
 =================
 
 Guillemot-FHD is delivered as a complete pad-ringed die, ``guillemot``, in
-IHP SG13G2. This note covers what a board or package designer and the host
-software need beyond the interface manual.
+IHP SG13G2. This note covers what a board or package designer, the test
+floor and the host software need beyond the interface manual.
+
+Die and pads
+------------
+
+The die is 2,994 um square. Its core is 2,207.52 um square, with the lower-left
+corner at (393.12, 393.12) um from the die origin. Each side carries 16 pads,
+each with a 70 um bond pad. Inputs use ``sg13g2_IOPadIn`` and outputs
+``sg13g2_IOPadOut16mA``. The order below is the order in which the pads stand,
+south to north on the west and east sides and west to east on the north and
+south sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pads in order
+   * - west
+     - ``rf_a_frame``, ``rf_a_data[3]``, ``rf_a_data[2]``, ``rf_a_clk``,
+       ``rf_a_data[1]``, ``rf_a_data[0]``, VDD, VSS, ``rf_b_frame``,
+       ``rf_b_data[3]``, ``rf_b_data[2]``, ``rf_b_clk``, ``rf_b_data[1]``,
+       ``rf_b_data[0]``, IOVDD, IOVSS
+   * - north
+     - VDD, VSS, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, IOVDD,
+       VDD, ``clk``, VSS, IOVSS, ``rst_n``, ``pps``, ``irq``, VDD, VSS
+   * - south
+     - ``fe_en_a``, ``fe_gain_a[1]``, ``fe_gain_a[0]``, ``fe_en_b``,
+       ``fe_gain_b[1]``, ``fe_gain_b[0]``, IOVDD, IOVSS, ``test_mode``,
+       ``scan_en``, VDD, VSS, ``scan_in[0]`` to ``scan_in[3]``
+   * - east
+     - ``scan_in[4]`` to ``scan_in[7]``, VDD, VSS, ``scan_out[0]`` to
+       ``scan_out[3]``, IOVDD, IOVSS, ``scan_out[4]`` to ``scan_out[7]``
+
+The 300 um square at the lower-left core corner, from (393.12, 393.12) to
+(693.12, 693.12) um, is kept for the product line's process monitor and fuse
+bank, where the test floor expects them on every die. It holds no standard
+cells, macros or signal wires: a placement blockage and routing blockages on
+Metal1 to Metal5 cover it, and only the core grid on TopMetal1 and TopMetal2
+crosses it. Whatever is placed there must keep clear of those straps.
 
 Supplies
 --------
 
 The core runs from VDD at 1.2 V nominal (1.08 V to 1.32 V) and the pad ring
 from IOVDD at 3.3 V. Six VDD and six VSS pads feed the core grid, three pairs
-of them on the north side behind the clock root and the search array. Every
-supply pad must be bonded. The static drop budget (2% at 1.25 times the
-sustained-workload power) belongs to the die alone, because the die is one
-flat level.
+of them on the north side behind the clock root and the search array. The
+ring has one IOVDD and one IOVSS pad on each side. Every supply pad must be
+bonded. The static drop budget (2% at 1.25 times the sustained-workload
+power) belongs to the die alone, because the die is one flat level.
 
 Clocks
 ------
@@ -38,6 +76,38 @@ Clocks
 The three clock groups are asynchronous to each other. The radio clocks may
 stop while a band is unused.
 
+Asynchronous pins
+-----------------
+
+Some pins belong to no board clock. In modes func and bist the die times
+them against ``clk`` with the bounds below, which stand with their reasons in
+the constraints. None of them has a hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Bound in the die
+     - What the board must allow for
+   * - ``rst_n``, ``pps``
+     - 8.474 ns from the pad to every register that it reaches
+     - any timing; ``pps`` levels last at least three core cycles each
+   * - ``spi_cs_n``
+     - 28.474 ns from the pad to the core's synchronizer, besides its SPI
+       input budget
+     - SPI timing only
+   * - ``irq``, ``fe_en_a``, ``fe_en_b``, ``fe_gain_a[1:0]``,
+       ``fe_gain_b[1:0]``
+     - 8.474 ns from the core clock to the pad
+     - each output comes from a core register and may change at any time
+       relative to a board clock, so a receiver that samples it on its own
+       clock must synchronize it
+
+The radio and SPI budgets are the interface manual's. Inside the die, the
+paths between the radio or SPI clocks and ``clk`` are bounded to one core
+period instead of timed, because every such crossing is a held register
+qualified by a synchronized toggle.
+
 Start-up
 --------
 
@@ -56,36 +126,108 @@ Start-up
 Memory BIST destroys every memory, the coefficients included, so after a test
 the host repeats steps 4 to 6.
 
+Test and memory BIST modes
+--------------------------
+
+In test mode (``test_mode`` high) every clock domain takes ``clk`` and the
+reset synchronizers are bypassed. Eight scan chains run from ``scan_in[k]``
+to ``scan_out[k]``, with 1,262 or 1,263 flops each and three lockup latches
+where a chain changes clock tree. The tester shifts at up to 25 MHz with
+``scan_en`` high, changes the inputs between 20% and 40% of the period after
+a rising edge of ``clk``, and strobes the outputs 40% of the period before the
+next one. ``rst_n`` and ``spi_cs_n`` stay high during shift and capture. The
+chain map gives every flop's chain, position and clock. ``scan_out`` is held
+low while ``test_mode`` is low.
+
+Memory BIST runs in the functional pin setting (``test_mode`` and ``scan_en``
+low). The host starts it with ``MBIST_CTRL.START``, and a March C- test runs
+on all thirteen macros at once at 118 MHz. The march takes 5,120 core
+cycles (43.4 us) besides a few to enter and leave it. The end sets
+``IRQ_STATUS`` bit 3 and leaves the result in ``MBIST_STATUS``, with one fail
+flag per macro. The sign-off mode ``bist`` times this setting.
+
 Hand-off views
 --------------
 
-``make gds`` builds every stage to the finished layout. The views lie in
-``build/guillemot/``:
+``make views`` writes the views of the final database into
+``build/guillemot/views/``, and ``make views-eco`` those of the metal-only
+ECO into ``build/guillemot_eco/views/``. The views of this release come from
+run r10 (commit 7023d3a).
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Made in
    * - GDS with seal ring and fill
-     - ``6_final.gds``
-   * - routed database and DEF
-     - ``6_final.odb``, ``6_final.def``
+     - ``guillemot.gds``
+     - r10 (7023d3a)
+   * - synthesized netlist
+     - ``guillemot_synth.v``
+     - r10 (7023d3a)
+   * - final netlist, without and with supply pins
+     - ``guillemot.v``, ``guillemot_pg.v``
+     - r10 (7023d3a)
+   * - parasitics at the three sign-off corners
+     - ``guillemot_slow_1p08V_125C.spef``, ``guillemot_typ_1p20V_25C.spef``,
+       ``guillemot_fast_1p32V_m40C.spef``
+     - r10 (7023d3a)
+   * - constraints by mode
+     - ``guillemot_func.sdc``, ``guillemot_shift.sdc``,
+       ``guillemot_bist.sdc``
+     - r10 (7023d3a)
    * - LEF abstract
      - ``guillemot.lef``
-   * - gate-level netlist, with and without supply pins
-     - ``6_final.v``, ``6_final_pg.v``
-   * - parasitics, nominal and at the slow and fast corners (capacitance
-       1.12 and 0.88 times nominal)
-     - ``6_final.spef``, ``6_final_slow.spef``, ``6_final_fast.spef``
-   * - constraints as the flow last read them
-     - ``6_final.sdc``, and ``constraints/`` by mode
+     - r10 (7023d3a)
+   * - timing models, mode ``func``
+     - ``guillemot_slow_1p08V_125C.lib``, ``guillemot_typ_1p20V_25C.lib``,
+       ``guillemot_fast_1p32V_m40C.lib``
+     - r10 (7023d3a)
    * - scan chain map
      - ``scan_chains.tsv``
+     - r10 (7023d3a)
    * - spare-cell map
      - ``spare_cells.tsv``
+     - r10 (7023d3a)
+   * - views of the ECO database
+     - ``build/guillemot_eco/views/``
+     - not built
 
-The slow and fast files differ from the nominal one only in their
-capacitance unit. Liberty views of the die are not built, because the die
-is the whole chip with its pad ring. The sign-off run extracts each corner
-itself and leaves its SPEF files in ``build/signoff/guillemot/parasitics/``.
+The r10 database is the routed one, since its closing round had not
+finished. ``origin.txt`` names the database and the checkout that wrote the
+views, and ``SHA256SUMS`` holds a checksum of every file.
+
+The parasitics come from one extraction with the kit's rules. The typical
+file is the nominal extraction, and the slow and fast files differ from it
+only in their capacitance unit (1.12 and 0.88 pF), which is how sign-off
+scales its interconnect corners. Each constraints file is the mode file that
+sign-off reads, with every file that it sources written in place, so it
+stands alone and keeps the reason given for each exception.
+
+Each timing model is written by OpenROAD in a session that loads only its
+own corner, because a fast model written with the slow corner loaded too
+came out close to the slow corner's delays. The models give the clock
+insertion delays, setup and hold at the radio and SPI inputs, and
+clock-to-output delays of ``spi_miso``, ``irq`` and the front-end controls for
+loads of 1 to 15 pF. The four supply ports appear in them as inputs without timing. The
+LEF abstract shows every bond pad as a 70 um pin (signals on Metal5, supplies
+on TopMetal2, as the flow placed the ports) and obstructs Metal1 to TopMetal2
+from 70 um inside the die edge.
+
+In the spare-cell map every spare is ``free`` or ``used`` (its output drives
+a net), and the tie cells of a group are listed as ``tie``. Positions are in
+um from the die origin.
+
+Runs on the final netlist
+-------------------------
+
+``make netlist-runs`` simulates the final netlist in Verilator with cell
+models built from the kit's Liberty and the kit's functional models of the
+memories. It runs every run of the main testbench, and the memory BIST
+through the SPI port once as it is and once with read-data bit 17 of
+``u_hist2`` held at 0, when exactly the ``u_hist2`` flag must be set. Each
+run starts once from all ones and once from random values.
+``make netlist-runs-bad`` requires the memory test to fail when that flag is
+expected and missing, and when it is set and not expected. Run n01 records
+these runs on the r10 netlist.

@@ -110,8 +110,8 @@ Mutation check
 --------------
 
 ``signoff run signoff/guillemot.toml --only lock,design,bench,coverage,mutants
--j 4`` on commit 3a76287 (the RTL with the two changes after the freeze,
-which renumbers none of m01's survivors) passed, 4,209 s on a loaded
+-j 4`` on commit 3a76287 (the RTL with the two changes after the freeze; the
+survivors below carry the same source lines as in m01) passed, 4,209 s on a loaded
 machine::
 
    PASS  bench        11 of 11 items passed, 218 s
