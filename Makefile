@@ -232,3 +232,6 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# hand-off views and the runs on the final netlist
+include flow/views.mk
