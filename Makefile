@@ -180,10 +180,12 @@ SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-layout check-layout-bad check-scan check-four-state check-sim-bad check-current \
   check-current-bad check-gds-bad
+# the metal-only ECO on the base layout, its own checks and its sign-off
+ECO_CHECKS := signoff-eco check-spares check-spares-bad check-eco-xor check-eco-xor-bad
 signoff: $(BUILD_DIR)/6_final.gds
 	@status=0; \
 	signoff run signoff/guillemot.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status
@@ -235,3 +237,6 @@ FORCE:
 
 # hand-off views and the runs on the final netlist
 include flow/views.mk
+
+# metal-only ECO
+include eco/eco.mk

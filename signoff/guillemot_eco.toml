@@ -1,0 +1,160 @@
+include = "signoff/guillemot.limits.toml"
+
+# The metal-only ECO of the base layout: band B's gain step in Gray code.
+# The design file names the patched copy of the RTL and bench that the ECO
+# build writes.
+design = "$eco_dir/design.json"
+patience = 3
+
+[vars]
+eco_dir = "build/guillemot_eco"
+base_dir = "build/guillemot"
+
+[files]
+synth = "$eco_dir/1_synth.v"
+odb = "$eco_dir/6_final.odb"
+gds = "$eco_dir/6_final.gds"
+
+# Only metal and via shapes may change: every cell of the base layout stays
+# where it was, and the layers below Metal1, fill included, stay as they were.
+# Signals route on Metal2 to Metal5, so the grid layers above are held too.
+[frozen]
+start = "$base_dir/6_final.odb"
+keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "metal-only ECO on the spare cells of the base layout"
+
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# scan shift: tester timing on every port, inputs changing 20% to 40% of the
+# scan period after the edge and outputs due 40% of it before the next edge
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [20.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# every port: the board's driver, and its 10 pF on each output
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10000
+
+# The output pads' Liberty capacitance limits (2.1 pF at the slow corner)
+# lie below the board's 10 pF, which their delay tables still cover.
+[[timing.macro_pin]]
+name = ["u_pad_fe_en_a/pad", "u_pad_fe_en_b/pad", "u_pad_fe_gain_a0/pad", "u_pad_fe_gain_a1/pad",
+        "u_pad_fe_gain_b0/pad", "u_pad_fe_gain_b1/pad", "u_pad_irq/pad", "u_pad_spi_miso/pad",
+        "u_pad_scan_out0/pad", "u_pad_scan_out1/pad", "u_pad_scan_out2/pad", "u_pad_scan_out3/pad",
+        "u_pad_scan_out4/pad", "u_pad_scan_out5/pad", "u_pad_scan_out6/pad", "u_pad_scan_out7/pad"]
+reason = "the board's 10 pF on each output pad is above the pad's Liberty limit and inside its delay tables"
+
+# clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_host.u_sync_cs.stage"]
+reason = "chip select is sampled in the core to arm the SPI port after a chip reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pps"]
+to = ["u_core.u_host.u_regs.u_sync_pps.stage"]
+reason = "pulse per second from the board, asynchronous"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host.u_spi.read_toggle", "u_core.u_host.u_spi.u_sync_write.d", "u_core.u_rx_a.rf_toggle", "u_core.u_rx_b.rf_toggle"]
+reason = "request toggles of the SPI command and of each radio sample, each with its held register"
+
+# In test mode the reset synchronizers are bypassed, and the tester holds
+# rst_n high while the chains shift and capture.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so rst_n reaches every asynchronous reset directly and the tester holds it inactive during shift and capture"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_clock_reset.u_sync_chip.stage"]
+reason = "chip reset pin, asserted asynchronously and released through the synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clock_reset.u_sync_band_a.stage[1]", "u_core.u_clock_reset.u_sync_band_b.stage[1]"]
+reason = "band resets from the core enter each forwarded-clock domain through a reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host.u_spi.hold_data", "u_core.u_host.u_spi.hold_addr"]
+to = ["u_core.u_host.command_data", "u_core.u_host.command_addr"]
+reason = "SPI command held in the SCK domain until the next frame, taken when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rx_a.held", "u_core.u_rx_b.held"]
+to = ["u_core.sample_data_a", "u_core.sample_data_b"]
+reason = "sample held for 500 ns, taken when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_host.read_data"]
+reason = "read data is loaded by the core at least 300 ns before SCK edge 15 takes it; the SCK domain runs only in a frame and has no synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.spi_enable"]
+reason = "arms the SCK-domain resets; it changes only while spi_cs_n is high, when SCK does not run"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock tree"
+
+# A full packet FIFO needs about 384 frames of packets, and three frames a
+# slot with a packet starting mid-slot another 113 frames (14 s), which the
+# main bench's 40 s budget cannot hold, so both run as a bench of their own.
+[[extra_bench]]
+top = "guillemot_tb"
+files = ["$eco_dir/src/tb/spi_host.sv", "$eco_dir/src/tb/radio_source.sv", "$eco_dir/src/tb/guillemot_tb.sv"]
+plusargs = ["+test=fifo", "+test=slots"]
+
