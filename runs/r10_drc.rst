@@ -27,10 +27,6 @@ cell, inside the kit's own cells, and the check does not count them.
      - TopVia2 (TV2.a, TV2.b)
      - Other rules
      - Fill density
-   * - r08
-     - 84, 160
-     - none
-     - passes
    * - r09
      - 42, 150
      - none
