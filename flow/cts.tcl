@@ -99,6 +99,10 @@ foreach inst [$block getInsts] {
     if {[clock_root $input_net] ne [clock_root $source_net]} {
       continue
     }
+    # the branch net must keep its fanout within the limit of 8
+    if {[llength [$input_net getITerms]] > 8} {
+      continue
+    }
     lassign [$leaf getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {

@@ -70,6 +70,13 @@ puts "memory pin diodes: $count"
 global_connect
 detailed_placement
 
+# The diodes load the memories' BIST data nets with a second pin each, so
+# slew and load are repaired again before routing (86 memory BIST data pins
+# and 94 diodes over slew at sign-off in run r11).
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+
 sta::redirect_file_begin $build_dir/reports/5_2_grt_congestion.rpt
 global_route -congestion_iterations 100 -verbose
 sta::redirect_file_end

@@ -166,7 +166,11 @@ if {$step eq "global"} {
 # sign-off (run r10). Slew and load are repaired with 20% kept in hand, so
 # that the Liberty limits that sign-off reads still hold once routed.
 estimate_parasitics -placement
+# The constant test_mode net was skipped by the repair and reached 2.67 ns
+# of slew at sign-off on its 135 pins (run r11), so it is repaired free.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
 
 # repair_design builds the fan-out trees of the control registers from
 # single-strength buffers; sizing them up closes most of the setup misses
