@@ -1,11 +1,12 @@
-run,commit,stage,n_lanes,logic_cells,cell_area_mm2,wns_ns,tns_ns,hold_ns,overflow,drc,record
-r01,d2026d9,synthesis,8/12/16,61304/63007/63554,0.933/0.949/0.958,,,,,,r01_first_synthesis.rst
-r02,bd64caa,placement,8,,1.265,-5.825,-1273.9,,0,,r02_first_placement.rst
-r03,bd5b352,placement (stopped),8,,,,,,,,r04_placement.rst
-r04,bd5b352,placement,8,64996,1.264,-3.131,-1860.8,,0,,r04_placement.rst
-r05,295e527,placement,8,64996,1.264,-0.131,-0.225,,0,,r05_placement_repair.rst
-r06,8a37eb2,placement,8,,1.278,-0.126,-0.243,,0,,r06_scan_enable.rst
-r07,45f389b,global route,8,,1.386,-0.105,-0.111,-0.238,0,,r07_clock_tree.rst
-r08,8cc01a4,sign-off (routed),8,64996,1.408,-0.382,-7.701,-0.331,0,254,r08_first_route.rst
-r09,b81a39e,make signoff (clean checkout),8,64996,1.408,-0.390,-7.727,-0.333,0,192,r09_make_signoff.rst
-r10,7023d3a,routed (before closing round; partial sign-off),8,64996,1.441,-0.001,-0.001,-0.037,0,,r10_flow_rc.rst
+run,commit,stage,n_lanes,logic_cells,cell_area_mm2,wns_ns,tns_ns,hold_ns,overflow,drc,threads,record
+r01,d2026d9,synthesis,8/12/16,61304/63007/63554,0.933/0.949/0.958,,,,,,,r01_first_synthesis.rst
+r02,bd64caa,placement,8,,1.265,-5.825,-1273.9,,0,,8,r02_first_placement.rst
+r03,bd5b352,placement (stopped),8,,,,,,,,,r04_placement.rst
+r04,bd5b352,placement,8,64996,1.264,-3.131,-1860.8,,0,,4,r04_placement.rst
+r05,295e527,placement,8,64996,1.264,-0.131,-0.225,,0,,4,r05_placement_repair.rst
+r06,8a37eb2,placement,8,,1.278,-0.126,-0.243,,0,,,r06_scan_enable.rst
+r07,45f389b,global route,8,,1.386,-0.105,-0.111,-0.238,0,,,r07_clock_tree.rst
+r08,8cc01a4,sign-off (routed),8,64996,1.408,-0.382,-7.701,-0.331,0,254,8,r08_first_route.rst
+r09,b81a39e,make signoff (clean checkout),8,64996,1.408,-0.390,-7.727,-0.333,0,192,8,r09_make_signoff.rst
+r10,7023d3a,routed (before closing round; partial sign-off; DRC in r10_drc),8,64996,1.441,-0.001,-0.001,-0.037,0,0,6,r10_flow_rc.rst
+r11,3a76287,final (closing round; sign-off in parts),8,64995,1.481,0.006,0.000,-0.031,0,,8,r11_closure.rst
