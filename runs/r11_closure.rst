@@ -208,6 +208,19 @@ m02)::
      -
      - 54.4%
 
+Gate-level simulation fails in part::
+
+   FAIL  gatesim      6 of 10 items passed, 1235 s
+           fail synth/test=fullscale: fails from seed2, seed3, ones: BENCH FAIL STATUS with tracker 0 on the hit of slot 0 reads 0x00000001, expected 0x00000100 under mask 0x0000ff00
+           fail final/test=frames: fails from seed1, seed2, seed3, ones: BENCH FAIL STATUS with trackers 0 to 6 on the hits of slot 0 reads 0x00001f01, expected 0x00007f00 under mask 0x0000ff00
+
+Every failing check is one of those that m02 added to the main bench for
+mutants 7, 90 and 103, and each concerns hits in the first slots after
+reset. The same runs pass on the RTL. The cause was not found in this run;
+the netlists start from random register and memory contents, which the RTL
+bench does not reproduce for the memories. The failing checks stay in the
+bench.
+
 The own checks on the final database: scan shift and four-state pass, and
 the layout check fails one item: spare group g014, beside the macros at
 x = 2,240 um, has one NAND2 legalized 57 um from the group's centre in the

@@ -13,54 +13,52 @@ standard cells.
 
 ## Status
 
-Figures come from two runs. Run r09 is `make signoff` from a clean checkout
-of commit b81a39e: the flow from RTL to the filled GDS and the whole
-sign-off run, which ended with `SIGNOFF FAIL guillemot (not signed off): 23
-passed; failed: rtl; open: antenna, drc, slack, clocks, electrical`
-(runs/r09). Run r10 is the flow of commit 7023d3a (RC calibrated to the
-technology LEF and the interconnect corners, memory hold margin, mended
-grid vias, a core sized for the routed area) through detailed routing,
-with sign-off's placement, antenna, parasitics, slack, clocks, electrical,
-corners, grid, macros, routing, power, ir, lvs, gatesim and equiv checks
-and the own layout and simulation checks, on a final database and GDS
-written from the routed one (runs/r10). Its closing round had not
-finished when this page was written, and r10 has no DRC figure. The picture is the
-r10 layout. The design is **not signed off**; every miss stands in
-`signoff/pending`.
+The design is **not signed off**. Every miss stands in `signoff/pending`
+with its cause.
 
-| Target | Specification | r09 (b81a39e, whole run) | r10 (7023d3a, routed, partial) |
-|---|---|---|---|
-| Core clock | 8.474 ns (118 MHz) at the slow corner with 5% OCV, hold at every corner | setup -0.390 ns (77 endpoints, func and bist); hold -0.333 / -0.225 / -0.171 ns at slow / typical / fast on memory inputs | setup -0.0008 ns (1 endpoint); hold -0.005 ns at fast in func and bist, -0.037 ns at fast in shift (8 endpoints) |
-| Size | about 32,000 instances planned; 64,000 ceiling | 64,996 logic cells at 8 lanes, size check passes; planned size corrected (runs/r01) | same netlist |
-| Search throughput | at least 278 hypotheses per 1,000 cycles | 332.3 (bench `workload`) | same RTL |
-| Utilization | 53% of the free core area, routed cells | 57.4% (1.408 of 2.455 mm2), fails | 53.0% (1.441 of 2.722 mm2) |
-| Outline | frozen with the RTL | die 2,934 um square | die 2,994 um, core 2,207.52 um square |
-| Pads | 64, 16 a side, 6 VDD and 6 VSS core pads | as specified | as specified |
-| Scan | eight balanced chains, shift at 25 MHz | 1,262 to 1,263 flops, 3 lockup latches; shift simulation passes | the same |
-| Four-state reset | no control output unknown after reset | 16 outputs known from the first cycle | the same |
-| Spare cells | about 2% of instances, every row within 200 um | 1,652 cells in 118 groups (1.83%), 176 um at most | 1,862 cells in 133 groups (2.02%), 165.7 um at most |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, 5.19 m of wire, no router violation | Metal2 to Metal5, 5.19 m of wire, 612,145 vias, no router violation |
-| Static IR drop | 1.6% at the workload power | 0.49% (5.9 mV); 93.0 mW at the typical corner | 0.58% (6.9 mV); 93.5 mW |
-| Grid current density | 70% of the DC limits | 25.4% at most (VSS Metal1 rails) | not run |
-| Antenna | clean | 25 nets over the ratio | clean |
-| Slew, capacitance | Liberty's and the SDC's limits | 1,370 pins over slew at slow, 28 over capacitance | 910 over slew (memory BIST nets, 2.99 ns), 31 over capacitance |
-| Clock slew | 150 ps at typical | 205 ps on 2 pins | 288 ps on 3 pins |
-| DRC, LVS, fill, seal ring | clean | LVS passes; DRC 192, all TopVia2 at grid joints; fill density passes | LVS passes (25 of 25); DRC not run |
-| Bench, gate-level simulation, equivalence | every run passes | pass on RTL, the synthesized and the final netlist; final netlist equal to the synthesized one; rtl check errs on 8 registers | gate-level runs and equivalence pass; rtl not run |
-| Coverage | 90% of lines and branches | 97.8% and 96.3% | 98.4% and 97.0% with the extra bench (CI run of aac7866) |
-| Mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 17 of 20 | 26 of 30, 18 of 20 (CI run of aac7866); survivors listed in runs/m01 |
-| Metal-only ECO | XOR on metal only | not built | not built |
+The figures come from run r11 (runs/r11_closure): the flow of commit
+3a76287 from synthesis to the filled GDS at `THREADS=8`, with its closing
+round, and sign-off run in parts on its final database (every check but
+drc, lvs, bench, coverage and mutants; lvs and drc were still running when
+this page was written). r11 is not a `make signoff` from a clean checkout.
+The bench, coverage and mutant figures come from the sign-off run m02 on
+the same RTL and bench, the DRC figure from the filled GDS of run r10
+(runs/r10_drc), whose grid, pads and fill scripts r11 shares. The last
+whole run, `make signoff` from a clean checkout of b81a39e, is r09
+(runs/r09), whose figures `runs/signoff.csv` holds. The picture is the
+r11 layout. The flow of this commit also holds four fixes made after r11
+and tried only through global routing (runs/r11_closure).
 
-Closed: specification and review table, reference model, RTL (frozen, see
-below), testbench and coverage, constraints by mode, the flow from
-synthesis to a filled GDS with seal ring, run by one `make signoff`, spare
-cells, scan chains with their shift simulation, the four-state reset
-simulation, grid current density, IR drop, LVS, routing, fill density, and
-in r10 utilization and antennas. Open: the closing round's result (slew
-and load, the last setup and hold misses), clock slew on three pins, DRC
-on the r10 layout (the grid-via fix is unchecked by the DRC deck),
-the rtl check's 8 registers (an RTL change), the metal-only ECO, and six
-mutant survivors.
+| Target | Specification | r11 (3a76287, final database) |
+|---|---|---|
+| Core clock | 8.474 ns (118 MHz) at the slow corner with 5% OCV, hold at every corner | setup met in func and bist (+0.006 ns on the flow's extraction); hold met in func and bist; shift hold -0.031 ns at fast on 1 endpoint (band B radio toggle synchronizer) |
+| Size | about 32,000 instances planned; 64,000 ceiling | 64,995 logic cells at 8 lanes, size check passes; planned size corrected (runs/r01) |
+| Search throughput | at least 278 hypotheses per 1,000 cycles | 332.3 (bench `workload`, m02) |
+| Utilization | 53% of the free core area, routed cells | 54.4% (1.481 of 2.722 mm2), within the own check's band |
+| Outline | frozen with the RTL, die area at most 8,964,036 um2 | die 2,994 um square, core 2,207.52 um square; goal passes |
+| Pads | 64, 16 a side, 6 VDD and 6 VSS core pads | as specified |
+| Scan | eight balanced chains, shift at 25 MHz | shift simulation passes on the final netlist |
+| Four-state reset | no control output unknown after reset | passes on the final netlist |
+| Spare cells | about 2% of instances, every row within 200 um | 1,862 cells in 133 groups (1.98%), 165.3 um at most; one group spread over 57 um, which fails the own layout check |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5; routing check passes |
+| Antenna | clean | clean after the closing round |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | 169 pins over slew at slow (32 of them board-side), 3 over capacitance (memory `A_DOUT`, 66.9 fF against 64), 1 clock buffer at fanout 9 |
+| Clock slew | 150 ps at typical | passes |
+| rtl, equivalence, crossings | every register proved | rtl passes on the routed database; equiv, structure and crossings pass on the final one |
+| DRC, LVS, fill, seal ring | clean | DRC clean with fill and seal ring on r10's GDS (no TopVia2 marker left); r11's LVS and DRC not finished |
+| Bench, coverage | every run passes on RTL and netlists; 90% of lines and branches | RTL bench passes; on both netlists the fullscale and frames runs fail in the checks added for the mutants (hits in the first slots), the other runs pass; 98.4% of lines and 97.1% of branches by the main bench alone (m02) |
+| Mutants | 85% of the draw, 70% of the control set, by the main bench | 86.7% and 95.0% (m02); survivors 3, 9, 15 and 102 listed |
+| Metal-only ECO | XOR on metal only, spare-cell check | built and checked on r10's layout (runs/e01): 2 spares, XOR on metal only, bench, equiv, frozen, routing, antenna and LVS pass; not yet run on r11 |
+
+Closed: the rtl check's registers, clock slew, setup at the slow corner,
+hold in func and bist, antennas after the closing round, DRC with fill and
+seal ring on the mended grid (r10), the mutant limits by the main bench,
+and the closing round as an incremental ECO on the routed database (401
+nets routed again in 77.5 minutes). Open: the gate-level failures of the
+new bench checks, shift-mode hold on one synchronizer path, slew on the board-side pins and the memory BIST data
+nets, three memory outputs over capacitance, one clock buffer over fanout,
+the spare group that the layout check fails, the ECO and the hand-off views
+on the r11 database, and one whole `make signoff` from a clean checkout.
 
 The RTL is frozen as it stands in the commit of this page. Later changes to
 the logic need a reason from a report, a review or a failing test, and are
@@ -91,7 +89,8 @@ the new netlist would ask for.
 | `tests/cases/` | generated bench stimulus and expected results, and the bad inputs of the project's own checks |
 | `constraints/` | SDC by mode (`func`, `shift`, `bist`), arranged by clock and interface |
 | `flow/` | Tcl flow: synthesis, floorplan, pads, macros, power grid, scan, placement, spare cells, clock tree, routing, closing round, GDS |
-| `checks/` | the project's own checks: layout, current density, scan shift and four-state simulations |
+| `checks/` | the project's own checks: layout, current density, scan shift and four-state simulations, the ECO's XOR and spare cells, runs on the final netlist |
+| `eco/` | the metal-only ECO: RTL and bench patches, the ECO stage and its make rules |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table and a record of each run that decided something |
 
@@ -110,7 +109,10 @@ the same count.
 | `make place` | floorplan, power grid, scan and placement, `build/guillemot/4_place.odb` and timing report |
 | `make final` | clock tree, global and detailed routing, the closing round, `build/guillemot/6_final.odb` and the hand-off views |
 | `make gds` | `build/guillemot/6_final.gds` with seal ring and fill |
-| `make signoff` | the whole `signoff run` and every own check with its bad input (about four hours from a clean checkout, run r09); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole `signoff run` and every own check with its bad input (about four hours from a clean checkout, run r09), then the metal-only ECO, its sign-off and its XOR and spare-cell checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make eco` | the metal-only ECO (band B's gain step in Gray code) on the final database, `build/guillemot_eco/6_final.gds` |
+| `make views` | the hand-off views in `build/guillemot/views/` (`make views-eco` for the ECO), listed in the integration notes |
+| `make netlist-runs` | the main bench and the memory BIST runs on the final netlist (about 45 minutes on 4 threads) |
 | `make picture` | `build/guillemot/guillemot.png` of the final database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, `signoff run --early` and the floorplan check |
