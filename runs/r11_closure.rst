@@ -221,6 +221,17 @@ the netlists start from random register and memory contents, which the RTL
 bench does not reproduce for the memories. The failing checks stay in the
 bench.
 
+The remaining checks of that run: rtl (6 of 6), routing (6 of 6), ir,
+power, macros, sdc, constrained and clocks pass; goals errs on the bench
+throughput figure, since the bench was not part of the run (the die-area
+goal passes). Its verdict and figures::
+
+   SIGNOFF FAIL guillemot (not signed off): 20 passed; failed: gatesim, goals; open: slack, electrical; not run: bench, coverage, mutants, frozen, drc, lvs, rebuilt, levels, faults, record
+   figures: synth_cells=64995 die_area_um2=8.964e+06 core_area_um2=4.8731e+06 cell_area_um2=1.4811e+06 wire_length_um=5.0212e+06 power_mw=95.493 period_ns=8.474 setup_slack_ns=0.006361 hold_slack_ns=-0.031121
+
+The grid current density check on that run's IR results passes (30.7% of
+the DC limit at most).
+
 The own checks on the final database: scan shift and four-state pass, and
 the layout check fails one item: spare group g014, beside the macros at
 x = 2,240 um, has one NAND2 legalized 57 um from the group's centre in the
