@@ -35,6 +35,13 @@ proc clock_root {net} {
 source flow/spares.tcl
 detailed_placement
 
+# no later legalization moves a spare
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # The tree builder gives the memories a tree of their own, which clocked
 # them about 1.7 ns ahead of the registers in a trial. Their clock pins are
 # taken off before the tree is built and hung on the register tree after.

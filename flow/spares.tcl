@@ -262,16 +262,36 @@ foreach group_site $sites {
   }
   lassign $first x y
   set line_row [lindex $segment 4]
+  set line_segment $segment
   foreach inst $created {
     set width [[$inst getMaster] getWidth]
     if {$line_row eq [lindex $segment 4] && $other ne "" && $x + $width - [lindex $first 0] > $line_width} {
       lassign $second x y
       set line_row [lindex $other 4]
+      set line_segment $other
     }
     set x [expr {round($x / double($site_width)) * $site_width}]
     $inst setOrient [$line_row getOrient]
     $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+
+    # A cell that lies inside its free row segment, clear of the spares
+    # already fixed, stands FIRM, so that legalization moves the logic out
+    # of its way. Legalization had pushed one group of run r11 to 57 um
+    # from its centre where the rows around it were full.
+    set fits [expr {$x >= [lindex $line_segment 0] && $x + $width <= [lindex $line_segment 1]}]
+    if {$fits && [info exists firm_spans($y)]} {
+      foreach span $firm_spans($y) {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+          set fits 0
+        }
+      }
+    }
+    if {$fits} {
+      $inst setPlacementStatus FIRM
+      lappend firm_spans($y) [list $x [expr {$x + $width}]]
+    } else {
+      $inst setPlacementStatus PLACED
+    }
     puts $spare_map [format "%s\t%s\t%s\t%.2f\t%.2f" $group [$inst getName] [[$inst getMaster] getName] [um $x] [um $y]]
     set x [expr {$x + $width}]
     if {[$inst findITerm CLK] eq "NULL"} {
