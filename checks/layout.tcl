@@ -119,6 +119,36 @@ foreach band {a b} {
   verdict [expr {[string match rf_${band}_data* $before] && [string match rf_${band}_data* $after]}] \
     "rf_${band}_clk between its data pads ($before, $after)"
 }
+# Board-side nets. Each output port must share its net with its pad's
+# outside pin and its bond pad only, so that the slew there is the one that
+# the pad drives into the board, which sign-off holds to the pad's tables.
+set board_faults {}
+set board_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  incr board_ports
+  set pad_pins 0
+  set bond_pins 0
+  set others 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_IOPadOut* [$master getName]] && [[$iterm getMTerm] getName] eq "pad"} {
+      incr pad_pins
+    } elseif {[$master getName] eq "bondpad_70x70"} {
+      incr bond_pins
+    } else {
+      incr others
+    }
+  }
+  if {$pad_pins != 1 || $bond_pins != 1 || $others != 0 || [llength [[$bterm getNet] getBTerms]] != 1} {
+    lappend board_faults [$bterm getName]
+  }
+}
+verdict [expr {$board_ports == 16 && [llength $board_faults] == 0}] \
+  "$board_ports output ports (16), [llength $board_faults] whose net holds more than its pad's outside pin and bond pad [lrange $board_faults 0 4]"
+
 set front_end [lsort {fe_en_a fe_en_b fe_gain_a[1] fe_gain_a[0] fe_gain_b[1] fe_gain_b[0]}]
 verdict [expr {[lsort [lrange $order(south) 0 5]] eq $front_end}] \
   "front-end controls at the west end of the south side ([join [lrange $order(south) 0 5]])"

@@ -207,7 +207,9 @@ stands alone and keeps the reason given for each exception.
 
 Each timing model is written by OpenROAD in a session that loads only its
 own corner, because a fast model written with the slow corner loaded too
-came out close to the slow corner's delays. The models give the clock
+came out close to the slow corner's delays. The session drops the board's
+driving cell from the constraints, so the input arcs carry no driver delay
+and the integrator's own input drive applies. The models give the clock
 insertion delays, setup and hold at the radio and SPI inputs, and
 clock-to-output delays of ``spi_miso``, ``irq`` and the front-end controls for
 loads of 1 to 15 pF. The four supply ports appear in them as inputs without timing. The

@@ -21,7 +21,21 @@ if {[info exists ::env(VIEW_CORNER)]} {
   set corner $::env(VIEW_CORNER)
   set name $corner_name($corner)
   read_spef $views/guillemot_$name.spef
-  read_sdc $views/guillemot_func.sdc
+
+  # The model is written without the board's driving cell, because
+  # write_timing_model folds that cell's delay into every arc and the
+  # integrator's own drive would then count twice.
+  set source [open $views/guillemot_func.sdc]
+  set model_sdc $build_dir/views_model_$corner.sdc
+  set target [open $model_sdc w]
+  foreach line [split [read $source] \n] {
+    if {![string match set_driving_cell* [string trim $line]]} {
+      puts $target $line
+    }
+  }
+  close $source
+  close $target
+  read_sdc $model_sdc
   set_propagated_clock [all_clocks]
   puts [format "views: %s func setup WNS %.3f ns, hold WNS %.3f ns" $name [worst_slack -max] [worst_slack -min]]
   write_timing_model -library_name guillemot_$name -cell_name guillemot $views/guillemot_$name.lib

@@ -3,7 +3,8 @@
 # with the SPI clock pad, a front-end pad swapped with scan_en, one south
 # VSS pad gone, the spare groups of a
 # stretch of channel 1 deleted, and single groups with a spare in use, an
-# untied input, no flops, a flop held in reset and a stray cell.
+# untied input, no flops, a flop held in reset, a stray cell and a gate on
+# an output port's net.
 source flow/lib.tcl
 
 if {[info exists ::env(LAYOUT_DB)]} {
@@ -100,6 +101,10 @@ set flop [spare spare_${reset}_dfrbpq_0]
 set low [[[spare spare_${reset}_tielo_0] findITerm L_LO] getNet]
 [$flop findITerm RESET_B] disconnect
 [$flop findITerm RESET_B] connect $low
+
+# a core gate loading the irq port's net
+[[spare spare_${stray}_inv_1] findITerm A] disconnect
+[[spare spare_${stray}_inv_1] findITerm A] connect [[$block findBTerm irq] getNet]
 
 # one gate 120 um away from its group
 set gate [spare spare_${stray}_nor2_0]
