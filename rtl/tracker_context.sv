@@ -170,7 +170,9 @@ module tracker_context (
       crc_error <= 1'b0;
     end else begin
       crc_error <= header_done && !header_good && !release_band;
-      if (release_band) begin
+      // only a busy tracker is released, since a free one still holds its last packet's band
+      // (or its power-up value) and would drop a hit allocated to it in the same cycle
+      if (release_band && busy) begin
         state <= FREE;
       end else begin
         case (state)

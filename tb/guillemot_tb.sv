@@ -1337,6 +1337,7 @@ module guillemot_tb;
     band_reset_first_sample();
     band_b_reset_in_traffic();
     missed_hop_frame();
+    tracker_after_band_off();
   endtask
 
   // A band reset is followed by a tone that starts with the first strobe allowed,
@@ -1466,6 +1467,39 @@ module guillemot_tb;
     wait_frames(0, 11);
     expect_read(STATUS, 32'h0000, 32'hFF00, "STATUS a slot after tracker 0 missed the last frame of hop 1");
     expect_read(EVENTS, 32'h1, 32'hFFFF_FFFF, "EVENTS after a tracker missed a hop's last frame");
+    radio_a.stop();
+    write(CTRL, 32'h0);
+  endtask
+
+  // Tracker 0 follows a band B packet until BAND_EN_B is cleared, so it is freed while its
+  // band stays B. The next hit, on band A, takes tracker 0 and must keep it.
+  task automatic tracker_after_band_off();
+    write(SLOT_FRAMES, 32'd2);
+    write(PATTERNS, 32'd1);
+    write(THRESHOLD, BURST_THRESHOLD);
+    write(EVENTS, 32'h0);
+    radio_b.clear();
+    radio_b.add_burst(BURST_BIN, BURST_AMPLITUDE, 1);
+    write(CTRL, RUN | BAND_EN_B);
+    start_stream(1);
+
+    wait_frames(1, 2);
+    write(THRESHOLD, NO_HITS);
+    expect_read(STATUS, 32'h0100, 32'hFF00, "STATUS with tracker 0 on a hit of band B");
+    write(CTRL, RUN);
+    radio_b.stop();
+    expect_read(STATUS, 32'h0000, 32'hFF00, "STATUS after BAND_EN_B is cleared");
+    write(CTRL, 32'h0);
+
+    write(THRESHOLD, BURST_THRESHOLD);
+    radio_a.clear();
+    radio_a.add_burst(BURST_BIN, BURST_AMPLITUDE, 1);
+    write(CTRL, RUN | BAND_EN_A);
+    start_stream(0);
+    wait_frames(0, 2);
+    write(THRESHOLD, NO_HITS);
+    expect_read(EVENTS, 32'h2, 32'hFFFF_FFFF, "EVENTS after a hit of band B and one of band A");
+    expect_read(STATUS, 32'h0100, 32'hFF00, "STATUS with tracker 0 on a band A hit after band B was disabled");
     radio_a.stop();
     write(CTRL, 32'h0);
   endtask
