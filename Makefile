@@ -195,7 +195,7 @@ signoff: $(BUILD_DIR)/6_final.gds
 ci: ci-signoff ci-flow ci-floorplan ci-early
 
 # mutants run in parallel; CI_CORES pins how many
-CI_CORES ?= 10
+CI_CORES ?= 12
 
 ci-signoff:
 	signoff run signoff/guillemot.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD_DIR)/signoff/ci
