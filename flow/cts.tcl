@@ -76,6 +76,7 @@ clock_tree_synthesis \
 # at the registers' depth.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set memory_count 0
+set memory_buffers {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -138,6 +139,7 @@ foreach inst [$block getInsts] {
   foreach iterm $pins {
     $iterm connect $clock_net
   }
+  lappend memory_buffers [list $inst $buffer]
 }
 puts "memory clock buffers: $memory_count"
 
@@ -218,6 +220,139 @@ estimate_parasitics -placement
 detailed_placement
 
 set report [open $build_dir/reports/5_1_cts.rpt w]
+
+# A memory's read data leave 6.5 to 6.8 ns after its clock at the slow
+# corner, and hung at the registers' depth its clock pin arrived after the
+# clock of the registers that capture the data (run r12: u_hist2 at 3.70
+# ns against 3.11 ns, -0.252 ns of setup on the routed database). Each
+# memory's clock buffer is moved up its branch, one tree level at a time,
+# to the deepest net from which its clock pin is estimated to arrive
+# memory_clock_lead before the mean clock arrival of those capture
+# registers. The memory's inputs give that time up in setup and gain it in
+# hold; their setup and hold are repaired below and judged by sign-off.
+set memory_clock_lead 0.3
+
+proc pin_arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value]} {
+    error "no clock arrival at [get_full_name $pin]: $value"
+  }
+  return $value
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# clock pins of the registers that capture a memory's read data: the first
+# register on each path from the pins, through the logic between
+proc capture_clock_pins {start_pins} {
+  set seen {}
+  set clocks {}
+  set frontier $start_pins
+  for {set depth 0} {$depth < 12 && $frontier ne ""} {incr depth} {
+    set next {}
+    foreach pin $frontier {
+      foreach net [get_nets -quiet -of_objects $pin] {
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+          set cell [get_cells -of_objects $load]
+          set name [get_full_name $cell]
+          if {[dict exists $seen $name]} {
+            continue
+          }
+          dict set seen $name 1
+          set clock [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+          set master [get_property $cell ref_name]
+          if {$clock ne ""} {
+            lappend clocks $clock
+          } elseif {[string match sg13g2_* $master] && ![string match sg13g2_IOPad* $master]} {
+            lappend next {*}[get_pins -quiet -of_objects $cell -filter "direction == output"]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $clocks
+}
+
+proc output_arrival {inst} {
+  return [pin_arrival [get_pins [$inst getName]/X]]
+}
+
+set memory_cells {}
+foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+  dict set memory_cells [get_full_name $cell] $cell
+}
+set memory_leads {}
+foreach entry $memory_buffers {
+  lassign $entry inst buffer
+  if {![dict exists $memory_cells [$inst getName]]} {
+    error "memory [$inst getName] not found by the timer"
+  }
+  set cell [dict get $memory_cells [$inst getName]]
+  set now [pin_arrival [get_pins -of_objects $cell -filter "name == A_CLK"]]
+
+  set capture {}
+  foreach register_clock [capture_clock_pins [get_pins -of_objects $cell -filter "name =~ A_DOUT*"]] {
+    lappend capture [pin_arrival $register_clock]
+  }
+  if {$capture eq ""} {
+    error "no capture register found for the read data of [$inst getName]"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$capture] / [llength $capture]}]
+  set target [expr {$mean - $memory_clock_lead}]
+
+  # Walk up from the branch net that the buffer hangs on now (a net above
+  # it takes the buffer only with room under the fanout limit). Where no
+  # level reaches the target, the highest one with room is taken.
+  set start_net [[$buffer findITerm A] getNet]
+  set start_out [output_arrival [net_driver $start_net]]
+  set chosen $start_net
+  set chosen_level 0
+  set net $start_net
+  set level 0
+  while {1} {
+    set driver [net_driver $net]
+    set estimate [expr {$now - ($start_out - [output_arrival $driver])}]
+    if {$level == 0 || [llength [$net getITerms]] <= 8} {
+      set chosen $net
+      set chosen_level $level
+      if {$estimate <= $target} {
+        break
+      }
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set up [net_driver [$input getNet]]
+    if {$up eq "" || ![string match clkbuf_* [$up getName]]} {
+      break
+    }
+    set net [$input getNet]
+    incr level
+  }
+  if {$chosen ne $start_net} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $chosen
+  }
+  lappend memory_leads [list [$inst getName] $now $mean $chosen_level [$chosen getName] [llength $capture]]
+}
+estimate_parasitics -placement
+foreach entry $memory_leads {
+  lassign $entry name before mean level net count
+  set after [pin_arrival [get_pins -of_objects [dict get $memory_cells $name] -filter "name == A_CLK"]]
+  set line [format "memory clock %s: %.3f ns before, %.3f ns after, %d levels up on %s; its %d capture registers %.3f ns on average" \
+    $name $before $after $level $net $count $mean]
+  puts $line
+  puts $report $line
+}
 puts $report [format "after the tree: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 sta::redirect_string_begin
