@@ -506,10 +506,16 @@ Each clock has one tree from its pad, or from its test clock mux for
 end of the spine, so the trunk enters the core there. Leaf buffers drive at
 most eight sinks, because the library's fanout limit of 8 binds clock nets
 too. The memories' clock pins are taken off the net before the tree is
-built and hung on it afterwards, each memory on a buffer of its own driven
-from the net that feeds the nearest leaf buffer. The memories then sit at the
-registers' depth of the tree, where the tree builder would have given them
-a shorter tree of their own.
+built and hung on it afterwards, each memory on a buffer of its own beside
+its clock pin. That buffer is first driven from the net that feeds the
+nearest leaf buffer, at the registers' depth of the tree (the tree builder
+would have given the memories a shorter tree of their own), and then moves
+up its branch, one level at a time, to the deepest net from which the
+memory's clock is estimated to arrive 0.5 ns before the mean clock of the
+registers that capture its read data. A memory's read takes 6.5 to 6.8 ns
+from its clock at the slow corner, so its read path gets the time that its
+address and data inputs, with several nanoseconds to spare, give up. The
+tree stage's report lists each memory's clock arrival before and after.
 
 After the tree the constraints are read again with propagated clocks, setup
 and hold are repaired at the slow and fast corners with the flow
@@ -545,8 +551,9 @@ rest. Decap cells fill the free rows before detailed routing, which keeps
 Metal1 clear of them, and plain fill takes the gaps narrower than a decap
 cell. A closing round on the routed database repairs slew, load, setup and
 hold on the extracted wires of each corner, keeps every unchanged cell in
-place, and routes all signal nets again from the renewed guides, because
-the router does not reuse wires that it reads back from a database.
+place, removes the wires of the nets whose pins, cells or places changed
+(and of any net that then loses its pin access), and routes them again
+incrementally; the other wires stay.
 
 Every estimate and extraction of the flow takes the via resistance of the
 technology LEF (20 ohm a cut on Via1 to Via4) and the capacitance of the

@@ -228,9 +228,12 @@ set report [open $build_dir/reports/5_1_cts.rpt w]
 # memory's clock buffer is moved up its branch, one tree level at a time,
 # to the deepest net from which its clock pin is estimated to arrive
 # memory_clock_lead before the mean clock arrival of those capture
-# registers. The memory's inputs give that time up in setup and gain it in
-# hold; their setup and hold are repaired below and judged by sign-off.
-set memory_clock_lead 0.3
+# registers. Routing made the memories' clocks about 0.55 ns later against
+# the registers than this estimate (r12), so a lead of 0.5 ns here leaves
+# the routed memory clocks about level with them. The memory's inputs give
+# that time up in setup and gain it in hold; their setup and hold are
+# repaired below and judged by sign-off.
+set memory_clock_lead 0.5
 
 proc pin_arrival {pin} {
   set value [get_property $pin arrival_max_rise]
