@@ -90,7 +90,8 @@
       "+test=spi",
       "+test=reset",
       "+test=fullscale",
-      "+test=frames"
+      "+test=frames",
+      "+test=memory_fault +stuck_memory=u_tap_a +stuck_bit=37"
     ]
   },
   "spec": "doc/specification.rst",

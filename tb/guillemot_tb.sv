@@ -1590,6 +1590,60 @@ module guillemot_tb;
     play_case("fifo_full");
   endtask
 
+  // memory table order of the MBIST_STATUS fail flags
+  localparam int MEMORIES = 13;
+  string memory_names [MEMORIES] = '{"u_tap_a", "u_tap_b", "u_xform_a", "u_xform_b", "u_coef", "u_acc",
+                                     "u_hist0", "u_hist1", "u_hist2", "u_hist3", "u_soft0", "u_soft1",
+                                     "u_pkt_fifo"};
+
+  // The macro model holds one read bit of the macro named by +stuck_memory, so
+  // every march fails on that macro alone.
+  task automatic run_memory_fault();
+    string stuck_memory;
+    int index;
+    logic [31:0] expected;
+    logic [31:0] word;
+    index = -1;
+    if (!$value$plusargs("stuck_memory=%s", stuck_memory))
+      stuck_memory = "";
+    for (int i = 0; i < MEMORIES; i++) begin
+      if (memory_names[i] == stuck_memory)
+        index = i;
+    end
+    if (index < 0) begin
+      fail({"run needs +stuck_memory with a macro of the memory table, got \"", stuck_memory, "\""});
+      return;
+    end
+    expected = {3'b000, 13'(1) << index, 14'h0, 2'b11};
+
+    for (int pass = 0; pass < 2; pass++) begin
+      write(IRQ_ENABLE, 32'h8);
+      write(MBIST_CTRL, 32'h1);
+      expect_read(MBIST_STATUS, 32'h0, 32'h1FFF_0003, "MBIST_STATUS while the test runs");
+      expect_read(STATUS, 32'h1, 32'h1F, "STATUS while the test runs");
+      word = '0;
+      for (int polls = 0; polls < 200 && word[0] !== 1'b1; polls++) begin
+        wait_ns(10000.0);
+        read(MBIST_STATUS, word);
+      end
+      check(word[0] === 1'b1, "MBIST_STATUS done never set");
+      check_word(word, expected, 32'h1FFF_0003, {"MBIST_STATUS with ", stuck_memory, " stuck"});
+      expect_read(STATUS, 32'h19, 32'h1F, {"STATUS with ", stuck_memory, " stuck"});
+      expect_read(IRQ_STATUS, 32'h8, 32'h1F, {"IRQ_STATUS with ", stuck_memory, " stuck"});
+      check(irq === 1'b1, "irq is low with the MBIST interrupt enabled and pending");
+
+      // the result stays through a second START and a cleared interrupt
+      write(MBIST_CTRL, 32'h1);
+      write(IRQ_STATUS, 32'h8);
+      expect_read(IRQ_STATUS, 32'h0, 32'h1F, "IRQ_STATUS after clearing MBIST done");
+      check(irq === 1'b0, "irq is high after MBIST done was cleared");
+      expect_read(MBIST_STATUS, expected, 32'h1FFF_0003, "MBIST_STATUS after START written again");
+      expect_read(STATUS, 32'h19, 32'h1F, "STATUS after START written again");
+      write(IRQ_ENABLE, 32'h0);
+      write(MBIST_CTRL, 32'h0);
+    end
+  endtask
+
   // runs
   initial begin
     real limit_ns;
@@ -1609,7 +1663,7 @@ module guillemot_tb;
     radio_b.clock_run = 1'b1;
 
     case (test_name)
-      "spi", "reset": limit_ns = 4.0e6;
+      "spi", "reset", "memory_fault": limit_ns = 4.0e6;
       "fullscale": limit_ns = 8.0e6;
       "frames": limit_ns = 16.0e6;
       "slots": limit_ns = 18.0e6;
@@ -1638,6 +1692,7 @@ module guillemot_tb;
       "frames": run_frames();
       "slots": run_slots();
       "fifo": run_fifo();
+      "memory_fault": run_memory_fault();
       default: fail({"unknown run ", test_name});
     endcase
 
