@@ -68,15 +68,18 @@ square (8.96 mm2), which gives 53% utilization of the free core area for a
 routed cell area of 1.45 times the synthesized one (the growth measured in
 run r08). Sign-off holds the die area to it as a goal.
 
-Two logic changes came after the freeze, each with a sign-off report as its
-reason, and both rebuild the design from synthesis. The search hit stage
+Three logic changes came after the freeze, each with a report or a failing
+test as its reason, and each rebuilds the design from synthesis. The search hit stage
 holds only the group number of a pending start, because the rtl check of
 run r09 found eight `hit_start` registers whose netlist differs from the RTL
 from a random start. Every memory collar keeps its own BIST operation and
 check registers, because synthesis had merged them into one set whose nets
 ran to all 13 macros and broke the BIST pins' slew limit (910 pins in run
-r10). The floorplan keeps the frozen core side and reports the side that
-the new netlist would ask for.
+r10). A tracker is released by its band's reset or enable only while it is
+busy, because the gate-level bench of run r11 showed that a free tracker
+whose last packet was in a band that is now off dropped the next hit
+allocated to it (runs/g01). The floorplan keeps the frozen core side and
+reports the side that the new netlist would ask for.
 
 ## Layout of the repository
 
@@ -119,3 +122,30 @@ the same count.
 
 `python3 model/make_cases.py` regenerates the bench cases, and
 `python3 model/self_check.py` checks the model.
+
+## Sign-off
+
+`make signoff` runs `signoff run signoff/guillemot.toml` on the final
+database and GDS, then each of the project's own checks on the design and on
+its bad input, then the metal-only ECO with its own sign-off configuration
+(`signoff/guillemot_eco.toml`) and its XOR and spare-cell checks. Only
+`SIGNOFF PASS` counts as signed off. Every item that is not met stands in
+`signoff/pending` with its cause and the run that measured it, and sign-off
+still runs and prints it. The own checks and their bad inputs are listed in
+`checks/README.rst`.
+
+The output pads drive the board's 10 pF on every output, and none of the
+kit's output pads reaches the constraints' 1.0 ns slew into that load (the
+16 mA pad gives about 2.8 ns at the bond pad). Sign-off lets a pad's
+outside pin, listed under `[[timing.macro_pin]]`, stand against the pad's
+own tables, but it refuses the bond-pad pin on the same net there and has
+no entry for a port, so it holds those two pins of each output net to the
+1.0 ns limit. That item stays open in `signoff/pending` with a reason that
+starts with `tool:`. The layout check's board-side item stands in for it:
+every output port's net holds only its pad's outside pin and one bond pad,
+so the slew at the port is the one that sign-off judges at the pad pin.
+
+The memory BIST fail path is checked with the project's memory models
+(`tb/sram_models.sv`), which wrap the kit's functional SRAM model and can
+hold one read bit of a named macro at 1 (`+stuck_memory`, `+stuck_bit`).
+Without those arguments they pass the kit's read data through unchanged.
