@@ -109,6 +109,7 @@ set low [[[spare spare_${reset}_tielo_0] findITerm L_LO] getNet]
 # one gate 120 um away from its group
 set gate [spare spare_${stray}_nor2_0]
 lassign [$gate getLocation] x y
+$gate setPlacementStatus PLACED
 $gate setLocation [expr {$x + [dbu 120]}] $y
 
 write_db $::env(BUILD_DIR)/layout_bad.odb
