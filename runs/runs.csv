@@ -10,3 +10,5 @@ r08,8cc01a4,sign-off (routed),8,64996,1.408,-0.382,-7.701,-0.331,0,254,8,r08_fir
 r09,b81a39e,make signoff (clean checkout),8,64996,1.408,-0.390,-7.727,-0.333,0,192,8,r09_make_signoff.rst
 r10,7023d3a,routed (before closing round; partial sign-off; DRC in r10_drc),8,64996,1.441,-0.001,-0.001,-0.037,0,0,6,r10_flow_rc.rst
 r11,3a76287,final (closing round; sign-off in parts),8,64995,1.481,0.006,0.000,-0.031,0,,8,r11_closure.rst
+r12,bb5ba24,routed (stopped in the closing round; sign-off on the routed database),8,,,-0.252,,0.016,0,,8,r12_routed.rst
+r13,3ccb049,final (sign-off in part; drc lvs ir routing rtl not finished),8,,1.474,0.063,0.000,0.049,0,,8,r13_memory_clock_lead.rst

@@ -16,49 +16,49 @@ standard cells.
 The design is **not signed off**. Every miss stands in `signoff/pending`
 with its cause.
 
-The figures come from run r11 (runs/r11_closure): the flow of commit
-3a76287 from synthesis to the filled GDS at `THREADS=8`, with its closing
-round, and sign-off run in parts on its final database (every check but
-drc, lvs, bench, coverage and mutants; lvs and drc were still running when
-this page was written). r11 is not a `make signoff` from a clean checkout.
-The bench, coverage and mutant figures come from the sign-off run m02 on
-the same RTL and bench, the DRC figure from the filled GDS of run r10
-(runs/r10_drc), whose grid, pads and fill scripts r11 shares. The last
-whole run, `make signoff` from a clean checkout of b81a39e, is r09
-(runs/r09), whose figures `runs/signoff.csv` holds. The picture is the
-r11 layout. The flow of this commit also holds four fixes made after r11
-and tried only through global routing (runs/r11_closure).
+The figures come from run r13 (runs/r13_memory_clock_lead): `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone, whose flow stages ran
+on the same inputs as this commit's flow, from synthesis to the filled GDS,
+then the sign-off run and the own checks on its final database. The
+sign-off run had not reached drc, lvs, ir, routing, rtl, mutants and the
+checks after them when this page was written, so r13 is not a whole run and
+`runs/signoff.csv` still holds r09's figures, the last whole run
+(runs/r09). The mutant figures come from run m04 on the same RTL and bench,
+and the DRC figure from the filled GDS of run r10 (runs/r10_drc), whose
+grid, pads and fill scripts r13 shares. The picture is the r13 layout.
 
-| Target | Specification | r11 (3a76287, final database) |
+| Target | Specification | r13 (final database) |
 |---|---|---|
-| Core clock | 8.474 ns (118 MHz) at the slow corner with 5% OCV, hold at every corner | setup met in func and bist (+0.006 ns on the flow's extraction); hold met in func and bist; shift hold -0.031 ns at fast on 1 endpoint (band B radio toggle synchronizer) |
-| Size | about 32,000 instances planned; 64,000 ceiling | 64,995 logic cells at 8 lanes, size check passes; planned size corrected (runs/r01) |
-| Search throughput | at least 278 hypotheses per 1,000 cycles | 332.3 (bench `workload`, m02) |
-| Utilization | 53% of the free core area, routed cells | 54.4% (1.481 of 2.722 mm2), within the own check's band |
-| Outline | frozen with the RTL, die area at most 8,964,036 um2 | die 2,994 um square, core 2,207.52 um square; goal passes |
-| Pads | 64, 16 a side, 6 VDD and 6 VSS core pads | as specified |
-| Scan | eight balanced chains, shift at 25 MHz | shift simulation passes on the final netlist |
+| Core clock | 8.474 ns (118 MHz) at the slow corner with 5% OCV, hold at every corner | met in func, shift and bist at every corner on sign-off's extraction: setup +0.063 ns at slow (a history memory read), hold +0.049 ns at fast (a memory BIST address input) |
+| Size | about 32,000 instances planned; 64,000 ceiling | 65,347 cells after synthesis at 8 lanes, size check passes; planned size corrected (runs/r01) |
+| Search throughput | at least 278 hypotheses per 1,000 cycles | 332.3 (bench `workload`) |
+| Utilization | 53% of the free core area, routed cells | 54.2% (1.474 of 2.722 mm2), within the own check's band |
+| Outline | frozen with the RTL, die area at most 8,964,036 um2 | die 2,994 um square, core 2,207.52 um square |
+| Pads | 64, 16 a side, 6 VDD and 6 VSS core pads | as specified; layout check passes |
+| Scan | eight balanced chains, shift at 25 MHz | shift simulation passes on the final netlist (1,290 flops a chain, 3 lockup latches) |
 | Four-state reset | no control output unknown after reset | passes on the final netlist |
-| Spare cells | about 2% of instances, every row within 200 um | 1,862 cells in 133 groups (1.98%), 165.3 um at most; one group spread over 57 um, which fails the own layout check |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5; routing check passes |
-| Antenna | clean | clean after the closing round |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 169 pins over slew at slow (32 of them board-side), 3 over capacitance (memory `A_DOUT`, 66.9 fF against 64), 1 clock buffer at fanout 9 |
-| Clock slew | 150 ps at typical | passes |
-| rtl, equivalence, crossings | every register proved | rtl passes on the routed database; equiv, structure and crossings pass on the final one |
-| DRC, LVS, fill, seal ring | clean | DRC clean with fill and seal ring on r10's GDS (no TopVia2 marker left); r11's LVS and DRC not finished |
-| Bench, coverage | every run passes on RTL and netlists; 90% of lines and branches | RTL bench passes; on both netlists the fullscale and frames runs fail in the checks added for the mutants (hits in the first slots), the other runs pass; 98.4% of lines and 97.1% of branches by the main bench alone (m02) |
-| Mutants | 85% of the draw, 70% of the control set, by the main bench | 86.7% and 95.0% (m02); survivors 3, 9, 15 and 102 listed |
-| Metal-only ECO | XOR on metal only, spare-cell check | built and checked on r10's layout (runs/e01): 2 spares, XOR on metal only, bench, equiv, frozen, routing, antenna and LVS pass; not yet run on r11 |
+| Spare cells | about 2% of instances, every row within 200 um | 1,862 cells in 133 groups (1.98%), 165.3 um at most, no group over 50 um; layout check passes |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 (no Metal1 wire in the router's report); r13's routing check not finished |
+| Antenna | clean | antenna check passes |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | fanout passes; slew: the 32 board-side pins (2.81 ns at slow, see Sign-off) and 19 core pins from 1.04 to 1.38 ns at slow; capacitance: one memory output, 65.3 fF against 64 |
+| Clock slew | 150 ps at typical | clocks check passes |
+| Equivalence, crossings | every register proved | equiv, structure and crossings pass on the final database |
+| DRC, LVS, fill, seal ring | clean | DRC clean with fill and seal ring on r10's GDS; r13's DRC and LVS not finished |
+| Bench, coverage | every run passes on RTL and netlists; 90% of lines and branches | every run passes on the RTL and on the synthesized and final netlists (gatesim passes); 98.5% of lines and 97.2% of branches by the main bench alone |
+| Mutants | 85% of the draw, 70% of the control set, by the main bench | 90.0% and 100% (m04); survivors 9 and 15 listed with their reasons |
+| Own checks | each passes, and fails on its bad input | layout, scan shift, four-state and current density (bad files) pass and fail as they should; current density on r13's currents not run |
+| Metal-only ECO | XOR on metal only, spare-cell check | built and checked on r10's layout (runs/e01); not yet run on r13 |
 
-Closed: the rtl check's registers, clock slew, setup at the slow corner,
-hold in func and bist, antennas after the closing round, DRC with fill and
-seal ring on the mended grid (r10), the mutant limits by the main bench,
-and the closing round as an incremental ECO on the routed database (401
-nets routed again in 77.5 minutes). Open: the gate-level failures of the
-new bench checks, shift-mode hold on one synchronizer path, slew on the board-side pins and the memory BIST data
-nets, three memory outputs over capacitance, one clock buffer over fanout,
-the spare group that the layout check fails, the ECO and the hand-off views
-on the r11 database, and one whole `make signoff` from a clean checkout.
+Closed in r13: setup at the slow corner, hold in every mode and corner
+(shift included), fanout, the gate-level bench runs, the spare group
+spread, clock slew, and the mutant limits with only two survivors. Open:
+slew on the board-side pins (a sign-off limitation) and on 19 core pins,
+one memory output 1.3 fF over its capacitance limit, the closing round's
+run time (89.9 minutes against well under an hour: every router call
+repeats about 8 minutes of pin access and two passes of about 15 minutes
+over the whole die, and the antenna round is a second call), r13's DRC,
+LVS, IR drop and current density, the ECO and the hand-off views on r13,
+and one whole `make signoff` from a clean checkout.
 
 The RTL is frozen as it stands in the commit of this page. Later changes to
 the logic need a reason from a report, a review or a failing test, and are
