@@ -129,12 +129,18 @@ Sign-off of the final database
 ------------------------------
 
 The sign-off run of ``make signoff`` (``-j 12``) had reported these checks
-when this record was written; drc, lvs, ir, routing, rtl, mutants and the
-checks after them were still running::
+when this record was written; drc, lvs and the checks after them were
+still running::
 
    PASS  lock, design, size, structure, bench, equiv, antenna, crossings,
          placement, coverage, parasitics, corners, grid, exceptions,
-         constrained, clocks, sdc, power
+         constrained, clocks, sdc, power, macros, ir, routing, mutants, rtl
+   PASS  ir           2 of 2 items passed, 2926 s
+   PASS  mutants      2 of 2 items passed, 3832 s
+           note: all: 90.0% by the design's own bench alone, which is what binds at a release
+           note: control: 100.0% by the design's own bench alone, which is what binds at a release
+   PASS  rtl          7 of 7 items passed, 3881 s
+           note: not a full proof: 1 of 34261 compare points rest on 20000 random cycles (u_core.u_chan_a.u_multiplier.lower[23])
    FAIL  electrical   16 of 29 items passed, 1125 s
            fail pending/fanout/*: nothing fails under the pending row guillemot:electrical:fanout/*: remove the row
            fail slew/func/slow_1p08V_125C: 35 pins over; worst IO_BOND_u_pad_irq/pad 2.811 ns (at most 1)
@@ -189,5 +195,9 @@ Run by hand in the clone on the final database while sign-off ran:
    * - ``check-current-bad``
      - fails on every bad file and passes the clean one
    * - ``check-current``
-     - not run: sign-off's IR drop, which writes the currents, had not
-       finished
+     - PASS on the currents of sign-off's IR drop (0.47% worst static drop
+       on VDD): 36.4% of the DC limit at worst
+
+A second sign-off run of electrical alone, on the same database with the
+new pending rows, ended ``SIGNOFF PARTIAL`` with electrical open: every
+miss lies under a row.

@@ -20,12 +20,12 @@ The figures come from run r13 (runs/r13_memory_clock_lead): `make signoff
 THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone, whose flow stages ran
 on the same inputs as this commit's flow, from synthesis to the filled GDS,
 then the sign-off run and the own checks on its final database. The
-sign-off run had not reached drc, lvs, ir, routing, rtl, mutants and the
-checks after them when this page was written, so r13 is not a whole run and
+sign-off run had not finished drc and lvs, nor the checks after them,
+when this page was written, so r13 is not a whole run and
 `runs/signoff.csv` still holds r09's figures, the last whole run
-(runs/r09). The mutant figures come from run m04 on the same RTL and bench,
-and the DRC figure from the filled GDS of run r10 (runs/r10_drc), whose
-grid, pads and fill scripts r13 shares. The picture is the r13 layout.
+(runs/r09). The DRC figure comes from the filled GDS of run r10
+(runs/r10_drc), whose grid, pads and fill scripts r13 shares. The picture
+is the r13 layout.
 
 | Target | Specification | r13 (final database) |
 |---|---|---|
@@ -38,27 +38,29 @@ grid, pads and fill scripts r13 shares. The picture is the r13 layout.
 | Scan | eight balanced chains, shift at 25 MHz | shift simulation passes on the final netlist (1,290 flops a chain, 3 lockup latches) |
 | Four-state reset | no control output unknown after reset | passes on the final netlist |
 | Spare cells | about 2% of instances, every row within 200 um | 1,862 cells in 133 groups (1.98%), 165.3 um at most, no group over 50 um; layout check passes |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 (no Metal1 wire in the router's report); r13's routing check not finished |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5; routing check passes |
 | Antenna | clean | antenna check passes |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | fanout passes; slew: the 32 board-side pins (2.81 ns at slow, see Sign-off) and 19 core pins from 1.04 to 1.38 ns at slow; capacitance: one memory output, 65.3 fF against 64 |
 | Clock slew | 150 ps at typical | clocks check passes |
-| Equivalence, crossings | every register proved | equiv, structure and crossings pass on the final database |
+| rtl, equivalence, crossings | every register proved | rtl, equiv, structure and crossings pass on the final database; one of rtl's 34,261 compare points (a multiplier bit) rests on 20,000 random cycles, not on a proof |
 | DRC, LVS, fill, seal ring | clean | DRC clean with fill and seal ring on r10's GDS; r13's DRC and LVS not finished |
 | Bench, coverage | every run passes on RTL and netlists; 90% of lines and branches | every run passes on the RTL and on the synthesized and final netlists (gatesim passes); 98.5% of lines and 97.2% of branches by the main bench alone |
-| Mutants | 85% of the draw, 70% of the control set, by the main bench | 90.0% and 100% (m04); survivors 9 and 15 listed with their reasons |
-| Own checks | each passes, and fails on its bad input | layout, scan shift, four-state and current density (bad files) pass and fail as they should; current density on r13's currents not run |
+| Mutants | 85% of the draw, 70% of the control set, by the main bench | 90.0% and 100%; survivors 9 and 15, whose reasons runs/m04 gives |
+| Power grid | IR drop and current density within limits | ir passes (0.47% worst static drop on VDD); current density check passes at 36.4% of the DC limit at worst |
+| Own checks | each passes, and fails on its bad input | layout, scan shift, four-state and current density pass, and each fails on its bad input |
 | Metal-only ECO | XOR on metal only, spare-cell check | built and checked on r10's layout (runs/e01); not yet run on r13 |
 
 Closed in r13: setup at the slow corner, hold in every mode and corner
 (shift included), fanout, the gate-level bench runs, the spare group
-spread, clock slew, and the mutant limits with only two survivors. Open:
+spread, clock slew, antennas, routing, IR drop and current density, and
+the mutant limits with two survivors. Open:
 slew on the board-side pins (a sign-off limitation) and on 19 core pins,
 one memory output 1.3 fF over its capacitance limit, the closing round's
 run time (89.9 minutes against well under an hour: every router call
 repeats about 8 minutes of pin access and two passes of about 15 minutes
-over the whole die, and the antenna round is a second call), r13's DRC,
-LVS, IR drop and current density, the ECO and the hand-off views on r13,
-and one whole `make signoff` from a clean checkout.
+over the whole die, and the antenna round is a second call), r13's DRC
+and LVS, the ECO and the hand-off views on r13, and one whole `make
+signoff` from a clean checkout.
 
 The RTL is frozen as it stands in the commit of this page. Later changes to
 the logic need a reason from a report, a review or a failing test, and are
