@@ -35,7 +35,7 @@ is the r13 layout.
 | Utilization | 53% of the free core area, routed cells | 54.2% (1.474 of 2.722 mm2), within the own check's band |
 | Outline | frozen with the RTL, die area at most 8,964,036 um2 | die 2,994 um square, core 2,207.52 um square |
 | Pads | 64, 16 a side, 6 VDD and 6 VSS core pads | as specified; layout check passes |
-| Scan | eight balanced chains, shift at 25 MHz | shift simulation passes on the final netlist (1,290 flops a chain, 3 lockup latches) |
+| Scan | eight balanced chains, shift at 25 MHz | shift simulation passes on the final netlist (1,289 to 1,290 flops a chain, 3 lockup latches) |
 | Four-state reset | no control output unknown after reset | passes on the final netlist |
 | Spare cells | about 2% of instances, every row within 200 um | 1,862 cells in 133 groups (1.98%), 165.3 um at most, no group over 50 um; layout check passes |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5; routing check passes |
@@ -114,7 +114,7 @@ the same count.
 | `make place` | floorplan, power grid, scan and placement, `build/guillemot/4_place.odb` and timing report |
 | `make final` | clock tree, global and detailed routing, the closing round, `build/guillemot/6_final.odb` and the hand-off views |
 | `make gds` | `build/guillemot/6_final.gds` with seal ring and fill |
-| `make signoff` | the whole `signoff run` and every own check with its bad input (about four hours from a clean checkout, run r09), then the metal-only ECO, its sign-off and its XOR and spare-cell checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole `signoff run` and every own check with its bad input (the flow alone took about four hours to the GDS in run r13, and sign-off's DRC is its longest check), then the metal-only ECO, its sign-off and its XOR and spare-cell checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make eco` | the metal-only ECO (band B's gain step in Gray code) on the final database, `build/guillemot_eco/6_final.gds` |
 | `make views` | the hand-off views in `build/guillemot/views/` (`make views-eco` for the ECO), listed in the integration notes |
 | `make netlist-runs` | the main bench and the memory BIST runs on the final netlist (about 45 minutes on 4 threads) |
