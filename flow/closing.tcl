@@ -51,15 +51,92 @@ foreach inst [$block getInsts] {
   set placed([$inst getName]) [cell_state $inst]
 }
 
+# repair_design neither buffers nor resizes a net that a pad or a memory
+# drives: in run r13 three scan inputs ran 2.3 mm from their pads at the east
+# edge to the chain heads (1.04 to 1.38 ns) and one memory output carried
+# 65 fF against its 64 fF. Such a core net, over its slew or capacitance
+# limit at a corner on the extracted wires, gets one buffer beside its driver
+# pin, and repair_design then mends the net that the buffer drives like any
+# other. Nets on the board side of a pad hold a port and are left alone.
+proc limit_misses {} {
+  # pins over a slew or capacitance limit at any corner: dict pin -> text
+  set misses {}
+  foreach corner $::corners_used {
+    # with_output_to_variable runs its body in its own scope, where $corner
+    # is unknown, and hides the error: redirect by hand
+    sta::redirect_string_begin
+    set failed [catch {report_check_types -max_slew -max_capacitance -violators -no_line_splits -corner $corner} message]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+      error "limit_misses: $message"
+    }
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line - pin limit value]} {
+        dict set misses $pin "$value (limit $limit) at $corner"
+      } elseif {[string match *VIOLATED* $line]} {
+        error "limit_misses: unread line: $line"
+      }
+    }
+  }
+  return $misses
+}
+proc buffer_fixed_drivers {buffer} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set inset [dbu 5]
+  set done {}
+  set count 0
+  dict for {pin text} [limit_misses] {
+    set sta_pin [get_pins -quiet $pin]
+    if {$sta_pin eq ""} {
+      continue
+    }
+    set sta_net [get_nets -of_objects $sta_pin]
+    set net [sta::sta_to_db_net $sta_net]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    set type [[$inst getMaster] getType]
+    set driver_name [$inst getName]/[[$driver getMTerm] getName]
+    if {(![string match PAD* $type] && $type ne "BLOCK") || [dict exists $done $driver_name]} {
+      continue
+    }
+    # the misses are read once, before any buffer: a pin can name a driver
+    # whose net has been split already
+    dict set done $driver_name 1
+    lassign [$driver getAvgXY] - x y
+    set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    insert_buffer -net [get_full_name $sta_net] -buffer_cell $buffer -location [list [um $x] [um $y]] \
+      -buffer_name fixed_driver_buf_$count -net_name fixed_driver_net_$count
+    puts $::report "buffered $driver_name: $pin $text"
+    incr count
+  }
+  puts $::report "nets of pads and memories buffered at their driver: $count"
+  flush $::report
+}
+
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+buffer_fixed_drivers sg13g2_buf_4
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 summary $report repaired
 
 # Only new and resized cells move in legalization. A cell moved under the
-# routed wires of other nets shorts to them.
+# routed wires of other nets shorts to them. The others stay locked through
+# the antenna repair below, which legalizes its diodes.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -69,30 +146,51 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 summary $report legalized
 
 # wires of the nets whose pins, cells or places changed
-set changed {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+proc unroute_changed {} {
+  upvar #0 before before
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {[info exists before($name)] && $before($name) eq [net_state $net]} {
+      continue
+    }
+    lappend changed $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-  set name [$net getName]
-  if {[info exists before($name)] && $before($name) eq [net_state $net]} {
-    continue
-  }
-  lappend changed $net
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+  return $changed
 }
+set changed [unroute_changed]
 puts $report "nets routed again: [llength $changed]"
 global_route -end_incremental
+
+# Diodes on the global routes of the changed nets before the one router
+# call: the router's first two passes sweep the whole die (about 15 minutes
+# each, run r13) whatever the number of nets, so an antenna round after it
+# costs as much again. The routed nets were clean (the routing stage checks
+# them), and the repair reads global routes for the nets without wires.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set rerouted [unroute_changed]
+if {[llength $rerouted] > [llength $changed]} {
+  # a diode on a net that kept its wire: route it again as well
+  global_route -start_incremental
+  global_route -end_incremental
+}
+puts $report "nets routed again with the diodes: [llength $rerouted]"
 
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
