@@ -131,13 +131,19 @@ Test and memory BIST modes
 
 In test mode (``test_mode`` high) every clock domain takes ``clk`` and the
 reset synchronizers are bypassed. Eight scan chains run from ``scan_in[k]``
-to ``scan_out[k]``, with 1,262 or 1,263 flops each and three lockup latches
+to ``scan_out[k]``, with 1,289 or 1,290 flops each (run r13) and three lockup latches
 where a chain changes clock tree. The tester shifts at up to 25 MHz with
 ``scan_en`` high, changes the inputs between 20% and 40% of the period after
 a rising edge of ``clk``, and strobes the outputs 40% of the period before the
 next one. ``rst_n`` and ``spi_cs_n`` stay high during shift and capture. The
 chain map gives every flop's chain, position and clock. ``scan_out`` is held
 low while ``test_mode`` is low.
+
+Because the synchronizers pass ``rst_n`` straight through in test mode, the
+datapath reset no longer follows ``CTRL.RUN`` or ``MBIST_CTRL.START`` there:
+with ``test_mode`` high the datapath leaves reset with ``rst_n`` and runs
+even while ``START`` is set. The register behaviour of the interface manual,
+memory BIST included, holds only with ``test_mode`` low.
 
 Memory BIST runs in the functional pin setting (``test_mode`` and ``scan_en``
 low). The host starts it with ``MBIST_CTRL.START``, and a March C- test runs
