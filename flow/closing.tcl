@@ -6,6 +6,7 @@ source flow/setup.tcl
 
 read_db $build_dir/5_3_route.odb
 set_flow_rc
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
@@ -16,6 +17,16 @@ set start_time [clock seconds]
 # The routing stage extracts in its own session after writing the database.
 # Extraction here would reorder the routed wires and drop the router's
 # patches, which the router then reports everywhere once it reads them back.
+#
+# A net that the repairs below split or give a new driver keeps the
+# extraction of its old wire, which no longer matches its pins, and a new
+# net has none: the repairs cannot judge the wire of either. A placement
+# estimate under the extraction would serve, but global_route
+# -start_incremental then stops with EST-0104. So the round sizes its new
+# drivers by rule: repeaters by distance on the nets of pads and memories,
+# and no buffer of the smallest drive (in run r14 a new fan-out buffer
+# sg13g2_buf_1 drove 8 loads over 500 um at 1.16 ns, and a single buffer
+# beside the scan_in7 pad drove its 2.3 mm net at 1.77 ns).
 foreach corner $corners_used {
   read_spef -corner $corner $build_dir/closing/routed_$corner.spef
 }
@@ -114,12 +125,34 @@ proc buffer_fixed_drivers {buffer} {
     # the misses are read once, before any buffer: a pin can name a driver
     # whose net has been split already
     dict set done $driver_name 1
-    lassign [$driver getAvgXY] - x y
-    set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
-    set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
-    insert_buffer -net [get_full_name $sta_net] -buffer_cell $buffer -location [list [um $x] [um $y]] \
-      -buffer_name fixed_driver_buf_$count -net_name fixed_driver_net_$count
-    puts $::report "buffered $driver_name: $pin $text"
+    # one repeater for each started 500 um from the driver pin to the centre
+    # of the loads, evenly spaced along the line between them, each inserted
+    # after the last so that they form a chain
+    lassign [$driver getAvgXY] - x0 y0
+    set loads 0
+    set x1 0.0
+    set y1 0.0
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        lassign [$iterm getAvgXY] - x y
+        set x1 [expr {$x1 + $x}]
+        set y1 [expr {$y1 + $y}]
+        incr loads
+      }
+    }
+    set x1 [expr {$x1 / $loads}]
+    set y1 [expr {$y1 / $loads}]
+    set length [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    set repeaters [expr {max(1, int(ceil($length / 500.0)))}]
+    for {set k 0} {$k < $repeaters} {incr k} {
+      set x [expr {$x0 + ($x1 - $x0) * $k / $repeaters}]
+      set y [expr {$y0 + ($y1 - $y0) * $k / $repeaters}]
+      set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+      set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+      insert_buffer -net [get_full_name $sta_net] -buffer_cell $buffer -location [list [um $x] [um $y]] \
+        -buffer_name fixed_driver_buf_${count}_$k -net_name fixed_driver_net_${count}_$k
+    }
+    puts $::report [format "buffered %s with %d repeaters over %.0f um: %s %s" $driver_name $repeaters $length $pin $text]
     incr count
   }
   puts $::report "nets of pads and memories buffered at their driver: $count"
