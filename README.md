@@ -14,53 +14,62 @@ standard cells.
 ## Status
 
 The design is **not signed off**. Every miss stands in `signoff/pending`
-with its cause.
+with its cause; two rows are left, one for the base and one for the ECO,
+both a sign-off limitation on the board-side pins of the output pads (see
+Sign-off).
 
-The figures come from run r13 (runs/r13_memory_clock_lead): `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone, whose flow stages ran
-on the same inputs as this commit's flow, from synthesis to the filled GDS,
-then the sign-off run and the own checks on its final database. The
-sign-off run had not finished drc and lvs, nor the checks after them,
-when this page was written, so r13 is not a whole run and
-`runs/signoff.csv` still holds r09's figures, the last whole run
-(runs/r09). The DRC figure comes from the filled GDS of run r10
-(runs/r10_drc), whose grid, pads and fill scripts r13 shares. The picture
-is the r13 layout.
+The flow of this commit is that of run r15 (runs/r14_closing_round), and
+the figures below come from two runs on r13's routed database, each
+redoing only the closing round, the final stage and the GDS with
+`THREADS=8` in a clean clone:
 
-| Target | Specification | r13 (final database) |
+- r14 (commit 0e09e6e): `signoff run --record` with every check, on a
+  closing round that left 13 core pins over their slew limit. It was
+  stopped in DRC, its last long check, when this page was written, so it
+  wrote no record: `runs/signoff.csv` still holds r09's figures, the last
+  whole run.
+- r15 (commit 4c627e5, this flow): the closing round that repairs them,
+  with every sign-off check that reads the layout or the netlist (DRC,
+  LVS, bench, coverage and mutants not re-run: the RTL and bench equal
+  r14's, and r15 changes only some hundreds of nets against r14's GDS;
+  its routing check was stopped unfinished), and the own checks on its
+  final database.
+
+Earlier stages are r13's (runs/r13_memory_clock_lead). The picture is the
+r15 layout.
+
+| Target | Specification | Measured |
 |---|---|---|
-| Core clock | 8.474 ns (118 MHz) at the slow corner with 5% OCV, hold at every corner | met in func, shift and bist at every corner on sign-off's extraction: setup +0.063 ns at slow (a history memory read), hold +0.049 ns at fast (a memory BIST address input) |
+| Core clock | 8.474 ns (118 MHz) at the slow corner with 5% OCV, hold at every corner | met in func, shift and bist at every corner on sign-off's extraction in r14 and r15 (slack check passes, 63 of 63 items); flow's extraction of r15: setup +0.058 ns, hold +0.050 ns |
 | Size | about 32,000 instances planned; 64,000 ceiling | 65,347 cells after synthesis at 8 lanes, size check passes; planned size corrected (runs/r01) |
 | Search throughput | at least 278 hypotheses per 1,000 cycles | 332.3 (bench `workload`) |
-| Utilization | 53% of the free core area, routed cells | 54.2% (1.474 of 2.722 mm2), within the own check's band |
+| Utilization | 53% of the free core area, routed cells | 54.2% (1.475 of 2.722 mm2, r15), within the own check's band |
 | Outline | frozen with the RTL, die area at most 8,964,036 um2 | die 2,994 um square, core 2,207.52 um square |
-| Pads | 64, 16 a side, 6 VDD and 6 VSS core pads | as specified; layout check passes |
-| Scan | eight balanced chains, shift at 25 MHz | shift simulation passes on the final netlist (1,289 to 1,290 flops a chain, 3 lockup latches) |
-| Four-state reset | no control output unknown after reset | passes on the final netlist |
-| Spare cells | about 2% of instances, every row within 200 um | 1,862 cells in 133 groups (1.98%), 165.3 um at most, no group over 50 um; layout check passes |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5; routing check passes |
-| Antenna | clean | antenna check passes |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | fanout passes; slew: the 32 board-side pins (2.81 ns at slow, see Sign-off) and 19 core pins from 1.04 to 1.38 ns at slow; capacitance: one memory output, 65.3 fF against 64 |
-| Clock slew | 150 ps at typical | clocks check passes |
-| rtl, equivalence, crossings | every register proved | rtl, equiv, structure and crossings pass on the final database; one of rtl's 34,261 compare points (a multiplier bit) rests on 20,000 random cycles, not on a proof |
-| DRC, LVS, fill, seal ring | clean | DRC clean with fill and seal ring on r10's GDS; r13's DRC and LVS not finished |
-| Bench, coverage | every run passes on RTL and netlists; 90% of lines and branches | every run passes on the RTL and on the synthesized and final netlists (gatesim passes); 98.5% of lines and 97.2% of branches by the main bench alone |
-| Mutants | 85% of the draw, 70% of the control set, by the main bench | 90.0% and 100%; survivors 9 and 15, whose reasons runs/m04 gives |
-| Power grid | IR drop and current density within limits | ir passes (0.47% worst static drop on VDD); current density check passes at 36.4% of the DC limit at worst |
-| Own checks | each passes, and fails on its bad input | layout, scan shift, four-state and current density pass, and each fails on its bad input |
-| Metal-only ECO | XOR on metal only, spare-cell check | built and checked on r10's layout (runs/e01); not yet run on r13 |
+| Pads | 64, 16 a side, 6 VDD and 6 VSS core pads | as specified |
+| Scan | eight balanced chains, shift at 25 MHz | shift simulation passes on r15's final netlist (1,289 or 1,290 flops a chain, 3 lockup latches) |
+| Four-state reset | no control output unknown after reset | passes on r15's final netlist |
+| Spare cells | about 2% of instances, every row within 200 um | 1,862 cells in 133 groups (1.98%), 165.3 um at most, no group over 50 um; layout check passes (r15) |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | r15: capacitance and fanout pass; slew over the limit only on the 16 bond-pad pins of the outputs (2.81 ns at slow into the board's 10 pF, see Sign-off); r14: 13 core pins too |
+| Clock slew | 150 ps at typical | clocks check passes (r14, r15) |
+| rtl, equivalence, crossings | every register proved | pass in r14 and r15; one of rtl's 34,261 compare points (a multiplier bit) rests on 20,000 random cycles, not on a proof |
+| Antenna, routing | clean, Metal2 to Metal5 | antenna passes (r14, r15); routing passes (r14; r15's was stopped unfinished) |
+| DRC, LVS, fill, seal ring | clean | LVS passes (r14, 25 of 25); DRC of r14 not finished: 8 of its 10 parts (density, front and back end, wells, four of six maximum-set parts) ended with no marker that sign-off counts, and the longest two were stopped when this page was written; r10's GDS was DRC clean (runs/r10_drc) |
+| Bench, coverage | every run passes on RTL and netlists; 90% of lines and branches | bench and gatesim pass (r14; gatesim also r15); 98.5% of lines and 97.2% of branches by the main bench alone (r14) |
+| Mutants | 85% of the draw, 70% of the control set, by the main bench | 90.0% and 100% (r14); survivors 9 and 15, whose reasons runs/m04 gives |
+| Power grid | IR drop and current density within limits | ir passes (r14, r15); current density 36.4% of the DC limit at worst (r15) |
+| Closing round | well under an hour, no router violation or antenna fault | r15: 60.5 minutes with one router call and no antenna round, beside r14's sign-off run (load 16 to 18); r13 took 89.9 |
+| Own checks | each passes, and fails on its bad input | on r15: layout, scan shift, four-state and current density pass, and they and the GDS check fail on their bad inputs |
+| Metal-only ECO | XOR on metal only, spare-cell check | on r15's database (runs/e02): 2 spares of group g044 used, spare and XOR checks pass and fail on their bad inputs; ECO sign-off checks lock, design, equiv, placement, bench, antenna, frozen and slack pass, electrical shows only the 16 bond-pad pins (pending, as on the base); gatesim, routing, DRC and LVS of the ECO not run to the end |
 
-Closed in r13: setup at the slow corner, hold in every mode and corner
-(shift included), fanout, the gate-level bench runs, the spare group
-spread, clock slew, antennas, routing, IR drop and current density, and
-the mutant limits with two survivors. Open:
-slew on the board-side pins (a sign-off limitation) and on 19 core pins,
-one memory output 1.3 fF over its capacitance limit, the closing round's
-run time (89.9 minutes against well under an hour: every router call
-repeats about 8 minutes of pin access and two passes of about 15 minutes
-over the whole die, and the antenna round is a second call), r13's DRC
-and LVS, the ECO and the hand-off views on r13, and one whole `make
-signoff` from a clean checkout.
+Closed since r13: slew and capacitance on every core pin (r15), the
+closing round's second router call (r15 routes once, with the antenna
+diodes placed on the global routes before it), LVS (r14). Open: the board-side slew rows (a sign-off
+limitation, see Sign-off); r14's DRC, stopped in its two longest parts, and with it the whole run
+and its record; the closing round at 60.5 minutes
+on a loaded machine against well under an hour; the hand-off views, not built on r15,
+and the runs on the final netlist, started on r15 and stopped before their
+end; release 1.0, which needs one
+`make signoff` from a clean checkout with `signoff/pending` empty.
 
 The RTL is frozen as it stands in the commit of this page. Later changes to
 the logic need a reason from a report, a review or a failing test, and are
