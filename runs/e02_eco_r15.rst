@@ -53,5 +53,5 @@ lock,design,bench,frozen,equiv,gatesim,routing,antenna,slack,electrical,placemen
 lock, design, equiv, placement, bench (the patched bench), antenna, frozen
 and slack passed; electrical failed on the same 16 bond-pad pins as the
 base (2.811 ns at slow), now under a pending row of their own; gatesim and
-routing were stopped unfinished at 21:50. DRC and LVS of the ECO GDS were
+routing were stopped unfinished at 21:51. DRC and LVS of the ECO GDS were
 not run.

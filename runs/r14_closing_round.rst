@@ -122,14 +122,18 @@ the whole call.
 Sign-off
 --------
 
-r14 ran ``signoff run signoff/guillemot.toml -j 8 --record`` with every
-check, beside r15's closing round. Every check ahead of drc had reported
-when it was stopped at 21:50, 3 h 36 min in (levels, goals, faults and
-record come after drc and did not run); lvs passed (25 of 25). Of DRC's ten
-parts, eight had ended with no marker outside the pads' black boxes (the
-810 recommended Pad.fR markers where each bond pad meets its I/O cell,
-which sign-off does not count, as in r10), and the two longest maximum-set
-parts were still running, so the run wrote no verdict and no record. r15 ran every check that reads the layout or the
+r14 ran the whole ``signoff run signoff/guillemot.toml -j 8 --record``
+beside r15's closing round, in about 3 h 48 min::
+
+   PASS  drc          3 of 3 items passed, 13463 s
+           note: not counted: 810 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+   PASS  lvs          25 of 25 items passed, 5134 s
+   SIGNOFF FAIL guillemot (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Electrical failed on the 16 bond-pad pins and 13 core pins against the
+pending rows of r13, one of which (capacitance) had nothing left under it.
+Its figures are in ``runs/signoff.csv``.
+r15 ran every check that reads the layout or the
 netlists but drc and lvs, with ``-j 4``, while r14's DRC and the ECO ran;
 all passed but electrical (below), and routing was stopped unfinished. Slack on
 sign-off's extraction, worst over the modes (``timing/MODE/CORNER/sta.tsv``)::

@@ -12,5 +12,5 @@ r10,7023d3a,routed (before closing round; partial sign-off; DRC in r10_drc),8,64
 r11,3a76287,final (closing round; sign-off in parts),8,64995,1.481,0.006,0.000,-0.031,0,,8,r11_closure.rst
 r12,bb5ba24,routed (stopped in the closing round; sign-off on the routed database),8,,,-0.252,,0.016,0,,8,r12_routed.rst
 r13,3ccb049,final (sign-off in part; drc lvs ir routing rtl not finished),8,,1.474,0.063,0.000,0.049,0,,8,r13_memory_clock_lead.rst
-r14,0e09e6e,final from r13's routed database (closing round; sign-off stopped in drc),8,,1.475,0.058,0.000,0.052,0,,8,r14_closing_round.rst
+r14,0e09e6e,final from r13's routed database (closing round; whole sign-off run),8,65314,1.475,0.058,0.000,0.052,0,0,8,r14_closing_round.rst
 r15,4c627e5,final from r13's routed database (closing round; sign-off without drc lvs bench coverage mutants),8,,1.475,0.058,0.000,0.050,0,,8,r14_closing_round.rst

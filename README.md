@@ -23,11 +23,11 @@ the figures below come from two runs on r13's routed database, each
 redoing only the closing round, the final stage and the GDS with
 `THREADS=8` in a clean clone:
 
-- r14 (commit 0e09e6e): `signoff run --record` with every check, on a
-  closing round that left 13 core pins over their slew limit. It was
-  stopped in DRC, its last long check, when this page was written, so it
-  wrote no record: `runs/signoff.csv` still holds r09's figures, the last
-  whole run.
+- r14 (commit 0e09e6e): the whole `signoff run --record`, on a closing
+  round that left 13 core pins over their slew limit: `SIGNOFF FAIL
+  guillemot (not signed off): 28 passed; failed: electrical` (the 16
+  bond-pad pins, the 13 core pins and a capacitance row with nothing left
+  under it); `runs/signoff.csv` holds its figures.
 - r15 (commit 4c627e5, this flow): the closing round that repairs them,
   with every sign-off check that reads the layout or the netlist (DRC,
   LVS, bench, coverage and mutants not re-run: the RTL and bench equal
@@ -53,7 +53,7 @@ r15 layout.
 | Clock slew | 150 ps at typical | clocks check passes (r14, r15) |
 | rtl, equivalence, crossings | every register proved | pass in r14 and r15; one of rtl's 34,261 compare points (a multiplier bit) rests on 20,000 random cycles, not on a proof |
 | Antenna, routing | clean, Metal2 to Metal5 | antenna passes (r14, r15); routing passes (r14; r15's was stopped unfinished) |
-| DRC, LVS, fill, seal ring | clean | LVS passes (r14, 25 of 25); DRC of r14 not finished: 8 of its 10 parts (density, front and back end, wells, four of six maximum-set parts) ended with no marker that sign-off counts, and the longest two were stopped when this page was written; r10's GDS was DRC clean (runs/r10_drc) |
+| DRC, LVS, fill, seal ring | clean | DRC passes with fill and seal ring, no waiver (r14, 3 of 3 items, 13,463 s; 810 recommended-rule markers inside the pads' black boxes not counted); LVS passes (r14, 25 of 25); neither re-run on r15's GDS |
 | Bench, coverage | every run passes on RTL and netlists; 90% of lines and branches | bench and gatesim pass (r14; gatesim also r15); 98.5% of lines and 97.2% of branches by the main bench alone (r14) |
 | Mutants | 85% of the draw, 70% of the control set, by the main bench | 90.0% and 100% (r14); survivors 9 and 15, whose reasons runs/m04 gives |
 | Power grid | IR drop and current density within limits | ir passes (r14, r15); current density 36.4% of the DC limit at worst (r15) |
@@ -63,9 +63,9 @@ r15 layout.
 
 Closed since r13: slew and capacitance on every core pin (r15), the
 closing round's second router call (r15 routes once, with the antenna
-diodes placed on the global routes before it), LVS (r14). Open: the board-side slew rows (a sign-off
-limitation, see Sign-off); r14's DRC, stopped in its two longest parts, and with it the whole run
-and its record; the closing round at 60.5 minutes
+diodes placed on the global routes before it), DRC and LVS (r14), a whole
+sign-off run with its record (r14). Open: the board-side slew rows (a sign-off
+limitation, see Sign-off); DRC and LVS on r15's GDS; the closing round at 60.5 minutes
 on a loaded machine against well under an hour; the hand-off views, not built on r15,
 and the runs on the final netlist, started on r15 and stopped before their
 end; release 1.0, which needs one
