@@ -5,6 +5,8 @@ export TMPDIR ?= /tmp
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
+ECO_DIR ?= $(BUILD_DIR)_eco
+
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
@@ -43,13 +45,15 @@ $(LOGS) $(REPORTS) $(STAMPS):
 	@mkdir -p $@
 
 # A stage runs again when the content of its inputs or settings changes,
-# not their dates: each stamp is rewritten only when its hash changes.
-define stamp
-$(STAMPS)/$(1).sha: $(2) FORCE | $(STAMPS)
-	@sha256sum $(2) > $$@.new
-	@echo "settings: $(3) tools: $(TOOLS)" >> $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+# not their dates: each stamp is rewritten only when its hash changes, by
+# a rename, so that two makes in one folder never see half a stamp.
+define stamp_in
+$(1)/$(2).sha: $(3) FORCE | $(1)
+	@new=$$@.new.$$$$$$$$; sha256sum $(3) > $$$$new; \
+	echo "settings: $(4) tools: $(TOOLS)" >> $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
+stamp = $(call stamp_in,$(STAMPS),$(1),$(2),$(3))
 
 $(eval $(call stamp,synth,$(RTL) flow/synth.tcl flow/kit.tcl,))
 $(eval $(call stamp,floorplan,$(BUILD_DIR)/1_synth.v $(SETUP) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/scan_replace.tcl,))
@@ -98,6 +102,10 @@ $(BUILD_DIR)/5_4_closing.odb: $(STAMPS)/closing.sha | $(LOGS) $(REPORTS)
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha | $(LOGS) $(REPORTS)
 	$(OPENROAD) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; false)
+
+# the spare-cell map, written by the final stage
+$(BUILD_DIR)/spare_cells.tsv: $(BUILD_DIR)/6_final.odb
+	@test -s $@
 
 # GDS with seal ring and fill, from the final DEF and the kit's layouts
 $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha | $(LOGS)
@@ -174,18 +182,29 @@ check-current-bad: $(BUILD_DIR)/6_final.odb
 	@echo "check-current-bad: failed on every bad file and passed the clean one"
 
 # The whole sign-off run and the project's own checks. Every part runs,
-# and the target fails when any of them failed.
-SIGNOFF_CORES ?= 12
+# and the target fails when any of them failed. The ECO's sign-off runs
+# beside the base one, since each is held up by its own DRC for hours on
+# one or two cores, and its own checks follow once it has ended.
+SIGNOFF_CORES ?= 7
+ECO_SIGNOFF_CORES ?= 7
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-layout check-layout-bad check-scan check-four-state check-sim-bad check-current \
   check-current-bad check-gds-bad
 # the metal-only ECO on the base layout, its own checks and its sign-off
-ECO_CHECKS := signoff-eco check-spares check-spares-bad check-eco-xor check-eco-xor-bad
-signoff: $(BUILD_DIR)/6_final.gds
+ECO_CHECKS := check-spares check-spares-bad check-eco-xor check-eco-xor-bad
+signoff: $(BUILD_DIR)/6_final.gds $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v | $(LOGS)
 	@status=0; \
+	echo "signoff-eco: beside the base sign-off, log $(LOGS)/signoff_eco.log"; \
+	$(ECO_SIGNOFF) -j $(ECO_SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_eco.log 2>&1 & eco=$$!; \
 	signoff run signoff/guillemot.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	for check in $(OWN_CHECKS) $(ECO_CHECKS); do \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
+	done; \
+	eco_status=0; wait $$eco || eco_status=1; \
+	tail -n 40 $(LOGS)/signoff_eco.log; \
+	if [ $$eco_status -ne 0 ]; then echo "signoff-eco: FAIL"; status=1; fi; \
+	for check in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status

@@ -19,8 +19,18 @@ eco-synth: $(ECO_DIR)/1_synth.v
 $(ECO_LOGS):
 	@mkdir -p $@
 
+# Like the base stages, an ECO stage runs again when the content of its
+# inputs changes, not their dates.
+ECO_STAMPS := $(ECO_DIR)/stamps
+$(ECO_STAMPS):
+	@mkdir -p $@
+$(eval $(call stamp_in,$(ECO_STAMPS),src,eco/rtl.patch eco/tb.patch design.json $(RTL) $(sort $(wildcard tb/*.sv)),))
+$(eval $(call stamp_in,$(ECO_STAMPS),synth,$(ECO_STAMPS)/src.sha flow/synth.tcl flow/kit.tcl,))
+$(eval $(call stamp_in,$(ECO_STAMPS),eco,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/spare_cells.tsv $(SETUP) eco/eco.tcl,threads $(THREADS)))
+$(eval $(call stamp_in,$(ECO_STAMPS),gds,$(ECO_DIR)/6_final.odb flow/gds.py flow/kit.tcl,))
+
 # patched copy of the RTL and bench, and a design file that names it
-$(ECO_DIR)/design.json: eco/rtl.patch eco/tb.patch design.json $(RTL) $(wildcard tb/*.sv) | $(ECO_LOGS)
+$(ECO_DIR)/design.json: $(ECO_STAMPS)/src.sha | $(ECO_LOGS)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
@@ -29,18 +39,18 @@ $(ECO_DIR)/design.json: eco/rtl.patch eco/tb.patch design.json $(RTL) $(wildcard
 	sed -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' design.json > $@
 
 # the patched RTL through the frozen synthesis script
-$(ECO_DIR)/1_synth.v: $(ECO_DIR)/design.json flow/synth.tcl flow/kit.tcl | $(ECO_LOGS)
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/design.json $(ECO_STAMPS)/synth.sha | $(ECO_LOGS)
 	BUILD_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL)" yosys -c flow/synth.tcl > $(ECO_LOGS)/1_synth.log 2>&1 \
 	  || (tail -20 $(ECO_LOGS)/1_synth.log; false)
 	cp $(ECO_DIR)/synth/1_synth.v $@
 
 # spares wired and routed on the base database
-$(ECO_DIR)/6_final.odb: eco/eco.tcl $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/spare_cells.tsv | $(ECO_LOGS)
+$(ECO_DIR)/6_final.odb: $(ECO_STAMPS)/eco.sha | $(ECO_LOGS)
 	BASE_DIR=$(BUILD_DIR) BUILD_DIR=$(ECO_DIR) $(OPENROAD) eco/eco.tcl > $(ECO_LOGS)/6_eco.log 2>&1 \
 	  || (tail -20 $(ECO_LOGS)/6_eco.log; false)
 
 # the frozen stream and fill, on the ECO's DEF
-$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb flow/gds.py flow/kit.tcl
+$(ECO_DIR)/6_final.gds: $(ECO_STAMPS)/gds.sha
 	$(KLAYOUT_ENV) klayout -zz -n sg13g2 -r flow/gds.py -rd in_def=$(ECO_DIR)/6_final.def -rd out_gds=$@ \
 	  -rd work_dir=$(ECO_DIR)/gds > $(ECO_LOGS)/6_gds.log 2>&1 || (tail -20 $(ECO_LOGS)/6_gds.log; false)
 
@@ -76,6 +86,7 @@ check-spares-bad: $(ECO_DIR)/6_final.odb $(BUILD_DIR)/6_final.odb | $(ECO_LOGS)
 	fi
 
 # Sign-off of the ECO variant; ECO_SIGNOFF_ONLY=frozen,equiv,... narrows it.
+ECO_SIGNOFF = signoff run signoff/guillemot_eco.toml -D eco_dir=$(ECO_DIR) -D base_dir=$(BUILD_DIR) \
+  $(if $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY)) --out $(ECO_SIGNOFF_OUT)
 signoff-eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v
-	signoff run signoff/guillemot_eco.toml -D eco_dir=$(ECO_DIR) -D base_dir=$(BUILD_DIR) -j $(SIGNOFF_CORES) \
-	  $(if $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY)) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
+	$(ECO_SIGNOFF) -j $(ECO_SIGNOFF_CORES) $(SIGNOFF_FLAGS)
