@@ -35,14 +35,20 @@ def start_arguments(start):
     return ["+verilator+rand+reset+2", f"+verilator+seed+{match.group(1)}"]
 
 
+# The plusarg of the stuck bit below. It must not begin like a plusarg of
+# the bench: $test$plusargs matches a prefix, and the bench's own memory
+# fault test passes +stuck_bit=N to its memory models.
+STUCK_PLUSARG = "netlist_stuck_bit"
+
+
 def stuck_source(top, stuck):
     """A module bound into the bench that holds one read-data bit of one macro
-    while +stuck_bit is given, and does nothing otherwise."""
+    while +netlist_stuck_bit is given, and does nothing otherwise."""
     macro, bit, value = stuck
     return (
         "module stuck_bit;\n"
         "  initial\n"
-        "    if ($test$plusargs(\"stuck_bit\")) begin\n"
+        f"    if ($test$plusargs(\"{STUCK_PLUSARG}\")) begin\n"
         f"      $display(\"stuck bit: {macro} A_DOUT[{bit}] held at {value}\");\n"
         f"      force {top}.dut.\\u_core.{macro}.u_macro .A_DOUT[{bit}] = 1'b{value};\n"
         "    end\n"
@@ -57,8 +63,10 @@ def parse_stuck(text):
     return match.group(1), int(match.group(2)), match.group(3)
 
 
-def build(work_dir, top, sources, netlist, stuck, threads, source_dir):
-    """Verilator image of a bench on the netlist, rebuilt only when an input changes."""
+def build(work_dir, top, sources, netlist, stuck, threads, source_dir, memory_file):
+    """Verilator image of a bench on the netlist, rebuilt only when an input changes.
+    The macros are the bench's own models (memory_file, which holds the fault
+    of its memory test) on the kit's functional core, as in sign-off."""
     kit = sim_models.kit_root()
     models = work_dir / "models"
     models.mkdir(parents=True, exist_ok=True)
@@ -66,10 +74,10 @@ def build(work_dir, top, sources, netlist, stuck, threads, source_dir):
                kit / "sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
     cells = models / "cells.v"
     liberty_models.write_models(liberty, netlist, sim_models.MACROS, cells)
-    sram = [kit / "sg13g2_sram/verilog" / f"{name}.v"
-            for name in sim_models.MACROS + ("RM_IHPSG13_1P_core_behavioral_bm_bist",)]
-    for path in sram:
-        sim_models.read_kit(path)
+    if not memory_file.is_file():
+        raise CheckError(f"the bench's memory models are missing: {memory_file}")
+    sram = [memory_file, kit / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+    sim_models.read_kit(sram[1])
     stuck_file = models / f"{top}_stuck_bit.sv"
     stuck_file.write_text(stuck_source(top, stuck))
 
@@ -136,15 +144,24 @@ def run_all(jobs, threads):
         return list(pool.map(lambda job: simulate(*job), jobs))
 
 
+def memory_models(source_dir, bench):
+    """The bench's memory models, beside its top file (tb/sram_models.sv)."""
+    top_file = [name for name in bench["files"] if Path(name).stem == bench["top"]]
+    if len(top_file) != 1:
+        raise CheckError(f"the bench names {len(top_file)} files for its top {bench['top']}, not one")
+    return source_dir / Path(top_file[0]).parent / "sram_models.sv"
+
+
 def bench_runs(arguments, work_dir, netlist, source_dir):
     design = json.loads(arguments.design.read_text())
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
     sources = [source_dir / name for name in bench["files"]]
-    image = build(work_dir, bench["top"], sources, netlist, arguments.stuck, arguments.threads, source_dir)
+    image = build(work_dir, bench["top"], sources, netlist, arguments.stuck, arguments.threads, source_dir,
+                  memory_models(source_dir, bench))
 
     runs = arguments.run or bench["plusargs"]
-    extra = ["+stuck_bit"] if arguments.inject else []
+    extra = [f"+{STUCK_PLUSARG}"] if arguments.inject else []
     jobs = []
     for start in arguments.start:
         for plusargs in runs:
@@ -169,7 +186,8 @@ def mbist_runs(arguments, work_dir, netlist, source_dir):
     if len(hosts) != 1:
         raise CheckError(f"{arguments.design} names {len(hosts)} SPI host files, not one")
     sources = hosts + [REPOSITORY / "checks/mbist_tb.sv"]
-    image = build(work_dir, "mbist_tb", sources, netlist, arguments.stuck, arguments.threads, source_dir)
+    image = build(work_dir, "mbist_tb", sources, netlist, arguments.stuck, arguments.threads, source_dir,
+                  memory_models(source_dir, bench))
 
     expected = 0
     if arguments.inject:
@@ -181,7 +199,7 @@ def mbist_runs(arguments, work_dir, netlist, source_dir):
                 if macro not in MACRO_ORDER:
                     raise CheckError(f"--expect names {macro}, which is not in the memory table")
                 expected |= 1 << MACRO_ORDER.index(macro)
-    plusargs = [f"+expect_flags={expected:04x}"] + (["+stuck_bit"] if arguments.inject else [])
+    plusargs = [f"+expect_flags={expected:04x}"] + ([f"+{STUCK_PLUSARG}"] if arguments.inject else [])
     jobs = []
     for start in arguments.start:
         label = f"{'with' if arguments.inject else 'without'} stuck bit, expecting flags {expected:04x}, from {start}"
@@ -210,7 +228,7 @@ def main():
     parser.add_argument("--design", help="design file that names the bench (default: design.json of --source)")
     parser.add_argument("--run", action="append", help="plusargs of one bench run (default: the main bench's)")
     parser.add_argument("--start", action="append", help="ones or random:SEED (default: ones and random:1)")
-    parser.add_argument("--stuck", default="u_hist2:17:0", help="MACRO:BIT:VALUE of the bit that +stuck_bit holds")
+    parser.add_argument("--stuck", default="u_hist2:17:0", help="MACRO:BIT:VALUE of the bit that +netlist_stuck_bit holds")
     parser.add_argument("--inject", action="store_true", help="hold the stuck bit in every run")
     parser.add_argument("--expect", help="macros whose fail flags the memory test must set (default: the "
                                          "stuck macro with --inject, else none)")
