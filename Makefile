@@ -181,30 +181,22 @@ check-current-bad: $(BUILD_DIR)/6_final.odb
 	python3 checks/current_density.py --db $(BUILD_DIR)/6_final.odb $(CHECKS)/current_bad/clean/*.csv > $(LOGS)/check_current_clean.log 2>&1
 	@echo "check-current-bad: failed on every bad file and passed the clean one"
 
-# The whole sign-off run and the project's own checks. Every part runs,
-# and the target fails when any of them failed. The ECO's sign-off runs
-# beside the base one, since each is held up by its own DRC for hours on
-# one or two cores, and its own checks follow once it has ended.
-SIGNOFF_CORES ?= 7
-ECO_SIGNOFF_CORES ?= 7
+# The whole sign-off run and the project's own checks, then the metal-only
+# ECO's sign-off and its own checks. Every part runs, and the target fails
+# when any of them failed. The two sign-off runs go one after the other: in
+# run r16, side by side at 7 cores each, each sign-off process grew to 13 to
+# 14 GB with its DRC jobs beside it, and both were killed for want of memory.
+SIGNOFF_CORES ?= 12
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-layout check-layout-bad check-scan check-four-state check-sim-bad check-current \
   check-current-bad check-gds-bad
 # the metal-only ECO on the base layout, its own checks and its sign-off
-ECO_CHECKS := check-spares check-spares-bad check-eco-xor check-eco-xor-bad
-signoff: $(BUILD_DIR)/6_final.gds $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v | $(LOGS)
+ECO_CHECKS := signoff-eco check-spares check-spares-bad check-eco-xor check-eco-xor-bad
+signoff: $(BUILD_DIR)/6_final.gds $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v
 	@status=0; \
-	echo "signoff-eco: beside the base sign-off, log $(LOGS)/signoff_eco.log"; \
-	$(ECO_SIGNOFF) -j $(ECO_SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_eco.log 2>&1 & eco=$$!; \
 	signoff run signoff/guillemot.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
-	done; \
-	eco_status=0; wait $$eco || eco_status=1; \
-	tail -n 40 $(LOGS)/signoff_eco.log; \
-	if [ $$eco_status -ne 0 ]; then echo "signoff-eco: FAIL"; status=1; fi; \
-	for check in $(ECO_CHECKS); do \
+	for check in $(OWN_CHECKS) $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status

@@ -89,4 +89,4 @@ check-spares-bad: $(ECO_DIR)/6_final.odb $(BUILD_DIR)/6_final.odb | $(ECO_LOGS)
 ECO_SIGNOFF = signoff run signoff/guillemot_eco.toml -D eco_dir=$(ECO_DIR) -D base_dir=$(BUILD_DIR) \
   $(if $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY)) --out $(ECO_SIGNOFF_OUT)
 signoff-eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v
-	$(ECO_SIGNOFF) -j $(ECO_SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(ECO_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
