@@ -131,7 +131,7 @@ Test and memory BIST modes
 
 In test mode (``test_mode`` high) every clock domain takes ``clk`` and the
 reset synchronizers are bypassed. Eight scan chains run from ``scan_in[k]``
-to ``scan_out[k]``, with 1,289 or 1,290 flops each (run r13) and three lockup latches
+to ``scan_out[k]``, with 1,289 or 1,290 flops each (runs r13 and r15) and three lockup latches
 where a chain changes clock tree. The tester shifts at up to 25 MHz with
 ``scan_en`` high, changes the inputs between 20% and 40% of the period after
 a rising edge of ``clk``, and strobes the outputs 40% of the period before the
@@ -158,51 +158,59 @@ Hand-off views
 ``make views`` writes the views of the final database into
 ``build/guillemot/views/``, and ``make views-eco`` those of the metal-only
 ECO into ``build/guillemot_eco/views/``. The views of this release come from
-run r10 (commit 7023d3a).
+run n02: the final database of run r15 (flow of commit 4c627e5) and its ECO
+database of run e02, written by checkout 4b34c9c, whose flow and ECO scripts
+equal those of 4c627e5. Both sets carry the same file names.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Made in
+     - Base (r15)
+     - ECO (e02)
    * - GDS with seal ring and fill
      - ``guillemot.gds``
-     - r10 (7023d3a)
-   * - synthesized netlist
+     - n02
+     - n02
+   * - synthesized netlist (the ECO's from the patched RTL)
      - ``guillemot_synth.v``
-     - r10 (7023d3a)
+     - n02
+     - n02
    * - final netlist, without and with supply pins
      - ``guillemot.v``, ``guillemot_pg.v``
-     - r10 (7023d3a)
+     - n02
+     - n02
    * - parasitics at the three sign-off corners
      - ``guillemot_slow_1p08V_125C.spef``, ``guillemot_typ_1p20V_25C.spef``,
        ``guillemot_fast_1p32V_m40C.spef``
-     - r10 (7023d3a)
+     - n02
+     - n02
    * - constraints by mode
      - ``guillemot_func.sdc``, ``guillemot_shift.sdc``,
        ``guillemot_bist.sdc``
-     - r10 (7023d3a)
+     - n02
+     - n02
    * - LEF abstract
      - ``guillemot.lef``
-     - r10 (7023d3a)
+     - n02
+     - n02
    * - timing models, mode ``func``
      - ``guillemot_slow_1p08V_125C.lib``, ``guillemot_typ_1p20V_25C.lib``,
        ``guillemot_fast_1p32V_m40C.lib``
-     - r10 (7023d3a)
-   * - scan chain map
+     - n02
+     - n02
+   * - scan chain map (the ECO keeps the base chains)
      - ``scan_chains.tsv``
-     - r10 (7023d3a)
-   * - spare-cell map
+     - n02
+     - n02
+   * - spare-cell map (the ECO's shows its two spares as ``used``)
      - ``spare_cells.tsv``
-     - r10 (7023d3a)
-   * - views of the ECO database
-     - ``build/guillemot_eco/views/``
-     - not built
+     - n02
+     - n02
 
-The r10 database is the routed one, since its closing round had not
-finished. ``origin.txt`` names the database and the checkout that wrote the
-views, and ``SHA256SUMS`` holds a checksum of every file.
+``origin.txt`` names the database and the checkout that wrote the views,
+and ``SHA256SUMS`` holds a checksum of every file.
 
 The parasitics come from one extraction with the kit's rules. The typical
 file is the nominal extraction, and the slow and fast files differ from it
@@ -231,11 +239,12 @@ Runs on the final netlist
 -------------------------
 
 ``make netlist-runs`` simulates the final netlist in Verilator with cell
-models built from the kit's Liberty and the kit's functional models of the
-memories. It runs every run of the main testbench, and the memory BIST
+models built from the kit's Liberty and the bench's memory models on the
+kit's functional core. It runs every run of the main testbench, and the memory BIST
 through the SPI port once as it is and once with read-data bit 17 of
 ``u_hist2`` held at 0, when exactly the ``u_hist2`` flag must be set. Each
 run starts once from all ones and once from random values.
 ``make netlist-runs-bad`` requires the memory test to fail when that flag is
-expected and missing, and when it is set and not expected. Run n01 records
-these runs on the r10 netlist.
+expected and missing, and when it is set and not expected. Run n02 records
+these runs on the final netlists of run r15 and of its ECO, where every run
+passed; run n01 recorded them on the r10 netlist.

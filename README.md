@@ -13,63 +13,78 @@ standard cells.
 
 ## Status
 
-The design is **not signed off**. Every miss stands in `signoff/pending`
-with its cause; two rows are left, one for the base and one for the ECO,
-both a sign-off limitation on the board-side pins of the output pads (see
-Sign-off).
+The design is **not signed off**. Two rows stand in `signoff/pending`, one
+for the base and one for the ECO, both a sign-off limitation on the
+board-side pins of the output pads (see Sign-off). Beyond them, DRC has not
+yet been run on the GDS of this flow (r15) nor on the ECO's GDS, and no
+single sign-off run of this flow has ended: run r16, the whole `make
+signoff`, lost both its sign-off processes for want of memory.
 
 The flow of this commit is that of run r15 (runs/r14_closing_round), and
-the figures below come from two runs on r13's routed database, each
-redoing only the closing round, the final stage and the GDS with
-`THREADS=8` in a clean clone:
+the figures below come from these runs on its database:
 
-- r14 (commit 0e09e6e): the whole `signoff run --record`, on a closing
-  round that left 13 core pins over their slew limit: `SIGNOFF FAIL
-  guillemot (not signed off): 28 passed; failed: electrical` (the 16
-  bond-pad pins, the 13 core pins and a capacitance row with nothing left
-  under it); `runs/signoff.csv` holds its figures.
-- r15 (commit 4c627e5, this flow): the closing round that repairs them,
-  with every sign-off check that reads the layout or the netlist (DRC,
-  LVS, bench, coverage and mutants not re-run: the RTL and bench equal
-  r14's, and r15 changes only some hundreds of nets against r14's GDS;
-  its routing check was stopped unfinished), and the own checks on its
-  final database.
+- r16 (commit 4b34c9c, runs/r16_make_signoff): `make signoff THREADS=8
+  SIGNOFF_FLAGS=--record` in a clean clone on r15's build folder, so that
+  make redid no stage. It ran the ECO's sign-off beside the base one, and
+  both were killed for want of memory (13 to 14 GB each beside their DRC
+  jobs). 24 base checks had ended, all passing but electrical, which is open
+  on its pending row alone; LVS passes 25 of 25 on r15's GDS. drc, routing,
+  mutants and rtl had not ended, and no record was written. Every own check
+  ran to its end and passed, and each failed on its bad input. `make
+  signoff` runs the two sign-offs in turn again.
+- r16c (commit 4b34c9c): the base's routing check on r15, which passes (6
+  of 6, 5.08 m of wire).
+- e03 (commit 4b34c9c, runs/e03_eco_signoff): the ECO's sign-off in two
+  parts, r16's and a second run of the checks that r16 had not ended: every check
+  passes but electrical (the same pending row as the base), LVS 25 of 25
+  included; drc, mutants and rtl of the ECO not run.
+- r15 (commit 4c627e5): the rtl check on this database passed (one of
+  34,261 compare points rests on 20,000 random cycles, not on a proof).
+- r14 (commit 0e09e6e): the last whole sign-off run, on a closing round that
+  left 13 core pins over their slew limit: `SIGNOFF FAIL guillemot: 28
+  passed; failed: electrical`, with DRC passing 3 of 3 with fill and seal
+  ring and the mutants check; `runs/signoff.csv` still holds its figures.
+  The RTL and bench have not changed since.
+- n02 (runs/n02_netlist_runs): the hand-off views of the base and the ECO,
+  and the bench and memory BIST runs on both final netlists: every run
+  passes (12 bench runs each, the memory BIST clean and with a stuck bit),
+  after a fix to the runs' own harness that the first run showed.
 
-Earlier stages are r13's (runs/r13_memory_clock_lead). The picture is the
-r15 layout.
+The picture is the r15 layout.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock | 8.474 ns (118 MHz) at the slow corner with 5% OCV, hold at every corner | met in func, shift and bist at every corner on sign-off's extraction in r14 and r15 (slack check passes, 63 of 63 items); flow's extraction of r15: setup +0.058 ns, hold +0.050 ns |
+| Core clock | 8.474 ns (118 MHz) at the slow corner with 5% OCV, hold at every corner | met in func, shift and bist at every corner on sign-off's extraction (r16: slack check 63 of 63; setup +0.058 ns at slow, hold +0.050 ns at fast; the ECO the same in e03) |
 | Size | about 32,000 instances planned; 64,000 ceiling | 65,347 cells after synthesis at 8 lanes, size check passes; planned size corrected (runs/r01) |
-| Search throughput | at least 278 hypotheses per 1,000 cycles | 332.3 (bench `workload`) |
-| Utilization | 53% of the free core area, routed cells | 54.2% (1.475 of 2.722 mm2, r15), within the own check's band |
+| Search throughput | at least 278 hypotheses per 1,000 cycles | 332.3 (bench `workload`, on the RTL and on the final netlists of base and ECO in n02) |
+| Utilization | 53% of the free core area, routed cells | 54.2% (1.475 of 2.722 mm2, r16's layout check on r15), within the own check's band |
 | Outline | frozen with the RTL, die area at most 8,964,036 um2 | die 2,994 um square, core 2,207.52 um square |
-| Pads | 64, 16 a side, 6 VDD and 6 VSS core pads | as specified |
-| Scan | eight balanced chains, shift at 25 MHz | shift simulation passes on r15's final netlist (1,289 or 1,290 flops a chain, 3 lockup latches) |
-| Four-state reset | no control output unknown after reset | passes on r15's final netlist |
-| Spare cells | about 2% of instances, every row within 200 um | 1,862 cells in 133 groups (1.98%), 165.3 um at most, no group over 50 um; layout check passes (r15) |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | r15: capacitance and fanout pass; slew over the limit only on the 16 bond-pad pins of the outputs (2.81 ns at slow into the board's 10 pF, see Sign-off); r14: 13 core pins too |
-| Clock slew | 150 ps at typical | clocks check passes (r14, r15) |
-| rtl, equivalence, crossings | every register proved | pass in r14 and r15; one of rtl's 34,261 compare points (a multiplier bit) rests on 20,000 random cycles, not on a proof |
-| Antenna, routing | clean, Metal2 to Metal5 | antenna passes (r14, r15); routing passes (r14; r15's was stopped unfinished) |
-| DRC, LVS, fill, seal ring | clean | DRC passes with fill and seal ring, no waiver (r14, 3 of 3 items, 13,463 s; 810 recommended-rule markers inside the pads' black boxes not counted); LVS passes (r14, 25 of 25); neither re-run on r15's GDS |
-| Bench, coverage | every run passes on RTL and netlists; 90% of lines and branches | bench and gatesim pass (r14; gatesim also r15); 98.5% of lines and 97.2% of branches by the main bench alone (r14) |
-| Mutants | 85% of the draw, 70% of the control set, by the main bench | 90.0% and 100% (r14); survivors 9 and 15, whose reasons runs/m04 gives |
-| Power grid | IR drop and current density within limits | ir passes (r14, r15); current density 36.4% of the DC limit at worst (r15) |
+| Pads | 64, 16 a side, 6 VDD and 6 VSS core pads | as specified (layout check, r16) |
+| Scan | eight balanced chains, shift at 25 MHz | shift simulation passes on r15's final netlist (r16: 1,289 or 1,290 flops a chain, 3 lockup latches) |
+| Four-state reset | no control output unknown after reset | passes on r15's final netlist (r16) |
+| Spare cells | about 2% of instances, every row within 200 um | 1,862 cells in 133 groups (1.98%), 165.3 um at most, no group over 50 um; layout check passes (r16) |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | capacitance and fanout pass; slew over the limit only on the 16 bond-pad pins of the outputs (2.81 ns at slow into the board's 10 pF, see Sign-off), base (r16) and ECO (e03) |
+| Clock slew | 150 ps at typical | clocks check passes (r16, e03) |
+| rtl, equivalence, crossings | every register proved | equiv and crossings pass (r16, e03); rtl passes on r15 (one of its 34,261 compare points, a multiplier bit, rests on 20,000 random cycles, not on a proof); rtl not run on the ECO |
+| Antenna, routing | clean, Metal2 to Metal5 | antenna passes (r16, e03); routing passes (r16c, 6 of 6); the ECO's routing passes (e03) |
+| DRC, LVS, fill, seal ring | clean | LVS passes on r15's GDS (r16, 25 of 25) and on the ECO's (e03, 25 of 25); DRC passes with fill and seal ring, no waiver, on r14's GDS (3 of 3, 13,463 s; 810 recommended-rule markers inside the pads' black boxes not counted); DRC not yet run to its end on r15's GDS nor on the ECO's |
+| Bench, coverage | every run passes on RTL and netlists; 90% of lines and branches | bench and gatesim pass (r16; e03 with the patched bench); 98.5% of lines and 97.2% of branches by the main bench alone (r16); every main-bench run passes on both final netlists (n02, 12 of 12 each) |
+| Mutants | 85% of the draw, 70% of the control set, by the main bench | 90.0% and 100% (r14; the RTL and bench are unchanged since); survivors 9 and 15, whose reasons runs/m04 gives |
+| Power grid | IR drop and current density within limits | ir passes (r16: 0.47% on VDD, 0.55% on VSS against 1.6%; e03); current density 36.4% of the DC limit at worst (r16) |
 | Closing round | well under an hour, no router violation or antenna fault | r15: 60.5 minutes with one router call and no antenna round, beside r14's sign-off run (load 16 to 18); r13 took 89.9 |
-| Own checks | each passes, and fails on its bad input | on r15: layout, scan shift, four-state and current density pass, and they and the GDS check fail on their bad inputs |
-| Metal-only ECO | XOR on metal only, spare-cell check | on r15's database (runs/e02): 2 spares of group g044 used, spare and XOR checks pass and fail on their bad inputs; ECO sign-off checks lock, design, equiv, placement, bench, antenna, frozen and slack pass, electrical shows only the 16 bond-pad pins (pending, as on the base); gatesim, routing, DRC and LVS of the ECO not run to the end |
+| Own checks | each passes, and fails on its bad input | r16: layout, scan shift, four-state, current density, spare cells and ECO XOR pass, and each and the GDS check fail on their bad inputs |
+| Metal-only ECO | XOR on metal only, spare-cell check | on r15's database (runs/e02, e03): 2 spares of group g044 used, 1,860 left; spare and XOR checks pass and fail on their bad inputs; ECO sign-off: every check that ran passes but electrical (the 16 bond-pad pins, pending as on the base); drc, mutants and rtl of the ECO not run |
+| Hand-off views | GDS, netlists, SPEF, SDC, LEF, Liberty, spare map, for base and ECO | built and checked for both (n02); the bench and memory BIST (clean, and with a stuck bit that sets exactly its macro's flag) pass on both final netlists (n02) |
 
-Closed since r13: slew and capacitance on every core pin (r15), the
-closing round's second router call (r15 routes once, with the antenna
-diodes placed on the global routes before it), DRC and LVS (r14), a whole
-sign-off run with its record (r14). Open: the board-side slew rows (a sign-off
-limitation, see Sign-off); DRC and LVS on r15's GDS; the closing round at 60.5 minutes
-on a loaded machine against well under an hour; the hand-off views, not built on r15,
-and the runs on the final netlist, started on r15 and stopped before their
-end; release 1.0, which needs one
-`make signoff` from a clean checkout with `signoff/pending` empty.
+Closed since r15: LVS on r15's GDS, routing on r15, the ECO's gatesim,
+macros, power, ir, routing and LVS, the hand-off views of r15 and of its ECO, and every
+run of the main bench on both final netlists. Open: the board-side slew
+rows (a sign-off limitation, see Sign-off); DRC on r15's GDS and on the
+ECO's; the ECO's mutants and rtl checks; one whole sign-off run of this
+flow with its record; the closing round at 60.5 minutes on a loaded machine
+against well under an hour; the scan chain heads, which stand 2.3 mm from
+their scan-in pads; release 1.0, which needs one `make signoff` from a clean
+checkout with `signoff/pending` empty.
 
 The RTL is frozen as it stands in the commit of this page. Later changes to
 the logic need a reason from a report, a review or a failing test, and are
@@ -123,10 +138,10 @@ the same count.
 | `make place` | floorplan, power grid, scan and placement, `build/guillemot/4_place.odb` and timing report |
 | `make final` | clock tree, global and detailed routing, the closing round, `build/guillemot/6_final.odb` and the hand-off views |
 | `make gds` | `build/guillemot/6_final.gds` with seal ring and fill |
-| `make signoff` | the whole `signoff run` and every own check with its bad input (the flow alone took about four hours to the GDS in run r13, and sign-off's DRC is its longest check), then the metal-only ECO, its sign-off and its XOR and spare-cell checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole `signoff run` and every own check with its bad input (the flow alone took about four hours to the GDS in run r13, and sign-off's DRC is its longest check), then the metal-only ECO, its sign-off and its XOR and spare-cell checks; the two sign-off runs go one after the other, since side by side they outgrew 48 GB (run r16); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make eco` | the metal-only ECO (band B's gain step in Gray code) on the final database, `build/guillemot_eco/6_final.gds` |
 | `make views` | the hand-off views in `build/guillemot/views/` (`make views-eco` for the ECO), listed in the integration notes |
-| `make netlist-runs` | the main bench and the memory BIST runs on the final netlist (about 45 minutes on 4 threads) |
+| `make netlist-runs` | the main bench and the memory BIST runs on the final netlist (about two hours on 3 threads in run n02, builds included) |
 | `make picture` | `build/guillemot/guillemot.png` of the final database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, `signoff run --early` and the floorplan check |
