@@ -68,6 +68,16 @@ lines and 97.2% of branches by the main bench alone. LVS passes on r15's GDS.
 Not ended: drc, routing, mutants and rtl; no report.json and no record were
 written, so ``runs/signoff.csv`` still holds r14's figures.
 
+The pending row was tried again with signoff 1.6d on the same database: a
+copy of the configuration with ``IO_BOND_u_pad_fe_en_a/pad`` added under
+``[[timing.macro_pin]]`` passes ``signoff validate`` and the design check,
+and ``--only electrical`` stops after 502 s with::
+
+   ERROR electrical   0 of 1 items passed, 502 s
+           error run: [[timing.macro_pin]] IO_BOND_u_pad_fe_en_a/pad matches no macro or pad pin (INSTANCE/PIN)
+
+so the row stays, with the layout check's board-side item standing in.
+
 Worst slack read from the timing check's own tables (``timing/MODE/CORNER/
 sta.tsv``, the ``slack`` rows), in ns:
 
