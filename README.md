@@ -38,6 +38,8 @@ the figures below come from these runs on its database:
   parts, r16's and a second run of the checks that r16 had not ended: every check
   passes but electrical (the same pending row as the base), LVS 25 of 25
   included; drc, mutants and rtl of the ECO not run.
+- r17 (commit 132972e, runs/r17_closing_time): the closing round run
+  again on an idle machine, 44.2 minutes, with a database equal to r15's.
 - r15 (commit 4c627e5): the rtl check on this database passed (one of
   34,261 compare points rests on 20,000 random cycles, not on a proof).
 - r14 (commit 0e09e6e): the last whole sign-off run, on a closing round that
@@ -71,7 +73,7 @@ The picture is the r15 layout.
 | Bench, coverage | every run passes on RTL and netlists; 90% of lines and branches | bench and gatesim pass (r16; e03 with the patched bench); 98.5% of lines and 97.2% of branches by the main bench alone (r16); every main-bench run passes on both final netlists (n02, 12 of 12 each) |
 | Mutants | 85% of the draw, 70% of the control set, by the main bench | 90.0% and 100% (r14; the RTL and bench are unchanged since); survivors 9 and 15, whose reasons runs/m04 gives |
 | Power grid | IR drop and current density within limits | ir passes (r16: 0.47% on VDD, 0.55% on VSS against 1.6%; e03); current density 36.4% of the DC limit at worst (r16) |
-| Closing round | well under an hour, no router violation or antenna fault | r15: 60.5 minutes with one router call and no antenna round, beside r14's sign-off run (load 16 to 18); r13 took 89.9 |
+| Closing round | well under an hour, no router violation or antenna fault | r17: 44.2 minutes on an idle machine, one router call, no violation or antenna fault, the database equal to r15's byte for byte (r15: 60.5 minutes under load 16 to 18; r13: 89.9); pin access and the router's first two passes over the whole die take 36 of the 44 |
 | Own checks | each passes, and fails on its bad input | r16: layout, scan shift, four-state, current density, spare cells and ECO XOR pass, and each and the GDS check fail on their bad inputs |
 | Metal-only ECO | XOR on metal only, spare-cell check | on r15's database (runs/e02, e03): 2 spares of group g044 used, 1,860 left; spare and XOR checks pass and fail on their bad inputs; ECO sign-off: every check that ran passes but electrical (the 16 bond-pad pins, pending as on the base); drc, mutants and rtl of the ECO not run |
 | Hand-off views | GDS, netlists, SPEF, SDC, LEF, Liberty, spare map, for base and ECO | built and checked for both (n02); the bench and memory BIST (clean, and with a stuck bit that sets exactly its macro's flag) pass on both final netlists (n02) |
@@ -81,8 +83,8 @@ macros, power, ir, routing and LVS, the hand-off views of r15 and of its ECO, an
 run of the main bench on both final netlists. Open: the board-side slew
 rows (a sign-off limitation, see Sign-off); DRC on r15's GDS and on the
 ECO's; the ECO's mutants and rtl checks; one whole sign-off run of this
-flow with its record; the closing round at 60.5 minutes on a loaded machine
-against well under an hour; the scan chain heads, which stand 2.3 mm from
+flow with its record; the closing round at 44.2 minutes (r17), under an
+hour but not well under; the scan chain heads, which stand 2.3 mm from
 their scan-in pads; release 1.0, which needs one `make signoff` from a clean
 checkout with `signoff/pending` empty.
 
