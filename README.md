@@ -13,75 +13,70 @@ standard cells.
 
 ## Status
 
-The design is **not signed off**. The last whole base sign-off run, r18,
-ends `SIGNOFF OPEN guillemot (not signed off): 28 passed; open:
-electrical`. The one open item is a sign-off limitation on the board-side
-pins of the output pads, listed in `signoff/pending` for the base and for
-the ECO (see Sign-off). Of the ECO's sign-off, DRC has not run to its
-end (run e04 was lost with its machine); every other ECO check has passed
-or stands open on the same pending row.
+The design is **not signed off**. One `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` on this commit's flow, run r19, rebuilt both
+databases from an empty build folder and ran both sign-off configurations
+whole: `SIGNOFF OPEN guillemot (not signed off): 28 passed; open:
+electrical` and `SIGNOFF OPEN guillemot_eco (not signed off): 29 passed;
+open: electrical`. The one open item in each is a sign-off limitation on
+the board-side pins of the output pads, listed in `signoff/pending` (see
+Sign-off); while it stands, neither configuration can pass and release 1.0
+cannot be made.
 
-The flow of this commit is that of run r15 (runs/r14_closing_round), and
-the figures below come from these runs on its database:
+The figures below come from these runs:
 
-- r18 (commit 7fe0e22, runs/r18_signoff): `make signoff THREADS=8
-  SIGNOFF_FLAGS=--record` in a clean clone on r15's build folder, so that
-  make redid no stage. The base sign-off ran whole, in 2 h 48 min: 28
-  checks pass, DRC (with fill and seal ring, no waiver) and LVS on r15's GDS
-  among them, and electrical is open on its pending row alone.
-  `runs/signoff.csv` holds its figures. Every own check passed, and each
-  failed on its bad input. The ECO's whole sign-off, which make starts
-  next, was stopped at its start, because the ECO's DRC was running in a
-  run of its own (e04) and the two would not have fitted in memory.
-- e03 and e04 (runs/e03_eco_signoff, runs/e04_eco_signoff): the ECO's
-  sign-off in parts on r15's ECO database: e03 ran every check but drc,
-  mutants and rtl, and all pass but electrical (the same pending row as the
-  base), LVS 25 of 25 included; e04 ran the ECO's rtl and mutants, which
-  pass (90.0% and 100%), and its DRC, which had not ended when the
-  machine was shut down and replaced, with its output and the build folder.
-- r17 (commit 132972e, runs/r17_closing_time): the closing round run
-  again on an idle machine, 44.2 minutes, with a database equal to r15's.
+- r19 (checkout of commit 1362209, whose flow, constraints and checks are
+  this commit's, runs/r19_rebuild_signoff): `make` rebuilt both databases
+  from an empty build folder at 8 threads in 1 h 38 min, with a final
+  database equal to r15's byte for byte, then `make signoff` ran the base
+  sign-off, every own check with its bad input, the ECO's sign-off and the
+  ECO's own checks in 2 h 45 min. DRC (with fill and seal ring, no waiver)
+  and LVS pass on both GDS; every own check passed and failed on its bad
+  input. `runs/signoff.csv` holds the figures of both configurations from
+  this one run.
+- r17 (commit 132972e, runs/r17_closing_time): the closing round on the
+  machine of runs r13 to r18, 44.2 minutes on an idle machine.
 - n02 (runs/n02_netlist_runs): the hand-off views of the base and the ECO,
-  and the bench and memory BIST runs on both final netlists: every run
-  passes (12 bench runs each, the memory BIST clean and with a stuck bit).
+  and the bench and memory BIST runs on the final netlists of r15 (whose base
+  database r19 rebuilt byte for byte): every run passes (12 bench runs each, the memory BIST clean
+  and with a stuck bit).
 
-The picture is the r15 layout.
+The picture is the r15 layout, which r19 rebuilt unchanged.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock | 8.474 ns (118 MHz) at the slow corner with 5% OCV, hold at every corner | met in func, shift and bist at every corner on sign-off's extraction (r18: slack check 63 of 63; setup +0.058 ns at slow, hold +0.050 ns at fast; the ECO the same in e03) |
-| Size | about 32,000 instances planned; 64,000 ceiling | 65,314 cells after synthesis at 8 lanes, size check passes (r18); planned size corrected (runs/r01) |
-| Search throughput | at least 278 hypotheses per 1,000 cycles | 332.3 (bench `workload`, r18; also on the final netlists of base and ECO in n02) |
-| Utilization | 53% of the free core area, routed cells | 54.2% (1.475 of 2.722 mm2, r18's layout check on r15), within the own check's band |
-| Outline | frozen with the RTL, die area at most 8,964,036 um2 | die 2,994 um square, core 2,207.52 um square; goals check passes (r18) |
-| Pads | 64, 16 a side, 6 VDD and 6 VSS core pads | as specified (layout check, r18) |
-| Scan | eight balanced chains, shift at 25 MHz | shift simulation passes on r15's final netlist (r18: 1,289 or 1,290 flops a chain, 3 lockup latches) |
-| Four-state reset | no control output unknown after reset | passes on r15's final netlist (r18) |
-| Spare cells | about 2% of instances, every row within 200 um | 1,862 cells in 133 groups (1.98%), 165.3 um at most, no group over 50 um; layout check passes (r18) |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | capacitance and fanout pass; slew over the limit only on the 16 bond-pad pins of the outputs (2.81 ns at slow into the board's 10 pF, see Sign-off), base (r18) and ECO (e03) |
-| Clock slew | 150 ps at typical | clocks check passes (r18, e03) |
-| rtl, equivalence, crossings | every register proved | equiv and crossings pass (r18, e03); rtl passes (r18, and the ECO in e04); one compare point of 34,261 (34,258 in the ECO), a multiplier bit, rests on 20,000 random cycles, not on a proof |
-| Antenna, routing | clean, Metal2 to Metal5 | antenna and routing pass (r18, 6 of 6 routing items); the ECO's pass (e03) |
-| DRC, LVS, fill, seal ring | clean | DRC passes with fill and seal ring, no waiver, on r15's GDS (r18, 3 of 3; 810 markers inside the pads' black boxes not counted); on the ECO's GDS not run to its end (e04, stopped by the loss of its machine); LVS passes on r15's GDS (r18, 25 of 25) and on the ECO's (e03, 25 of 25) |
-| Bench, coverage | every run passes on RTL and netlists; 90% of lines and branches | bench and gatesim pass (r18; e03 with the patched bench); 98.5% of lines and 97.2% of branches by the main bench alone (r18); every main-bench run passes on both final netlists (n02, 12 of 12 each) |
-| Mutants | 85% of the draw, 70% of the control set, by the main bench | 90.0% and 100% (r18, and the ECO's draw in e04); survivors 9 and 15, whose reasons runs/m04 gives |
-| Power grid | IR drop and current density within limits | ir passes (r18: 0.47% on VDD, 0.55% on VSS against 1.6%; e03); current density 36.4% of the DC limit at worst (r18) |
-| Closing round | well under an hour, no router violation or antenna fault | r17: 44.2 minutes on an idle machine, one router call, no violation or antenna fault, the database equal to r15's byte for byte (r15: 60.5 minutes under load 16 to 18; r13: 89.9); pin access and the router's first two passes over the whole die take 36 of the 44 |
-| Own checks | each passes, and fails on its bad input | r18: layout, scan shift, four-state, current density, spare cells and ECO XOR pass, and each and the GDS check fail on their bad inputs |
-| Metal-only ECO | XOR on metal only, spare-cell check | on r15's database (runs/e02, e03, e04): 2 spares of group g044 used, 1,860 left; spare and XOR checks pass and fail on their bad inputs (r18); ECO sign-off in parts: every check passes but electrical (the 16 bond-pad pins, pending as on the base); its DRC has not run to its end (e04) |
+| Core clock | 8.474 ns (118 MHz) at the slow corner with 5% OCV, hold at every corner | met in func, shift and bist at every corner on sign-off's extraction (r19: slack check 63 of 63 in both configurations; setup +0.058 ns at slow, hold +0.050 ns at fast) |
+| Size | about 32,000 instances planned; 64,000 ceiling | 65,314 cells after synthesis at 8 lanes, size check passes (r19); planned size corrected (runs/r01) |
+| Search throughput | at least 278 hypotheses per 1,000 cycles | 332.3 (bench `workload`, r19; also on the final netlists of base and ECO in n02) |
+| Utilization | 53% of the free core area, routed cells | 54.2% (1.475 of 2.722 mm2, r19's layout check), within the own check's band |
+| Outline | frozen with the RTL, die area at most 8,964,036 um2 | die 2,994 um square, core 2,207.52 um square; goals check passes (r19, both configurations) |
+| Pads | 64, 16 a side, 6 VDD and 6 VSS core pads | as specified (layout check, r19) |
+| Scan | eight balanced chains, shift at 25 MHz | shift simulation passes on the final netlist (r19: 1,289 or 1,290 flops a chain, 3 lockup latches) |
+| Four-state reset | no control output unknown after reset | passes on the final netlist (r19) |
+| Spare cells | about 2% of instances, every row within 200 um | 1,862 cells in 133 groups (1.98%), 165.3 um at most, no group over 50 um; layout check passes (r19) |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | capacitance and fanout pass; slew over the limit only on the 16 bond-pad pins of the outputs (2.81 ns at slow into the board's 10 pF, see Sign-off), base and ECO (r19) |
+| Clock slew | 150 ps at typical | clocks check passes (r19, both configurations) |
+| rtl, equivalence, crossings | every register proved | equiv, crossings and rtl pass in both configurations (r19); one compare point of 34,261 (34,258 in the ECO), a multiplier bit, rests on 20,000 random cycles, not on a proof |
+| Antenna, routing | clean, Metal2 to Metal5 | antenna and routing pass in both configurations (r19, 6 of 6 routing items each) |
+| DRC, LVS, fill, seal ring | clean | DRC passes with fill and seal ring, no waiver, on the base's and the ECO's GDS (r19, 3 of 3 each; 810 markers inside the pads' black boxes not counted); LVS passes on both (r19, 25 of 25 each) |
+| Bench, coverage | every run passes on RTL and netlists; 90% of lines and branches | bench and gatesim pass in both configurations (r19, the ECO with the patched bench); 98.5% of lines and 97.2% of branches by the main bench alone (r19); every main-bench run passes on both final netlists (n02, 12 of 12 each) |
+| Mutants | 85% of the draw, 70% of the control set, by the main bench | 90.0% and 100% in both configurations (r19); survivors 9 and 15, whose reasons runs/m04 gives |
+| Power grid | IR drop and current density within limits | ir passes in both configurations (r19: 0.47% on VDD, 0.55% on VSS against 1.6%); current density 36.4% of the DC limit at worst (r19) |
+| Closing round | well under an hour, no router violation or antenna fault | r19: 16.4 minutes, one router call, no violation or antenna fault, the database equal to r15's byte for byte, on a machine whose cores are about three times as fast as those of r13 to r18; there, r17: 44.2 minutes on an idle machine (r15: 60.5 under load; r13: 89.9), of which pin access and the router's first two passes over the whole die took 36 |
+| Own checks | each passes, and fails on its bad input | r19: layout, scan shift, four-state, current density, spare cells and ECO XOR pass, and each and the GDS check fail on their bad inputs |
+| Metal-only ECO | XOR on metal only, spare-cell check | 2 spares of group g044 used, 1,860 left; spare and XOR checks pass and fail on their bad inputs; the ECO's whole sign-off: 29 checks pass, DRC and LVS among them, and electrical is open on its pending row alone (r19) |
 | Hand-off views | GDS, netlists, SPEF, SDC, LEF, Liberty, spare map, for base and ECO | built and checked for both (n02); the bench and memory BIST (clean, and with a stuck bit that sets exactly its macro's flag) pass on both final netlists (n02) |
 
-Closed since the last page: DRC on r15's GDS and one whole base sign-off
-run with its record (r18), and the ECO's rtl and mutants checks (e04).
-Open: the board-side slew rows (a sign-off limitation, see Sign-off);
-DRC of the ECO's GDS (e04 did not end; the build folder must be rebuilt
-first, about four hours of flow in r13, before about 2 h 40 min of DRC);
-the ECO's sign-off as one whole run (it ran in parts, e03 and e04); the closing round at 44.2 minutes (r17), under an hour but not well
-under; the scan chain heads, which stand 2.3 mm from their scan-in pads,
-because each band's chain order starts at the band's west end wherever the
-pad is (`flow/scan_stitch.tcl`; a fix reruns the flow from global
-placement); release 1.0, which needs one `make signoff` from a clean
-checkout with `signoff/pending` empty.
+Closed since the last page: DRC of the ECO's GDS, the ECO's sign-off as
+one whole run, and both databases rebuilt by `make` from an empty build
+folder, equal to r15's (r19). Open: the board-side slew rows (a sign-off
+limitation, see Sign-off), and with them SIGNOFF PASS and release 1.0,
+which needs `signoff/pending` empty; the scan chain heads, which stand
+2.3 mm from their scan-in pads, because each band's chain order starts at
+the band's west end wherever the pad is (`flow/scan_stitch.tcl`; a fix
+reruns the flow from global placement, and was not made). The closing
+round's time depends on the machine: 16.4 minutes in r19, 44.2 on the
+slower machine of r17.
 
 The RTL is frozen as it stands in the commit of this page. Later changes to
 the logic need a reason from a report, a review or a failing test, and are
@@ -135,7 +130,7 @@ the same count.
 | `make place` | floorplan, power grid, scan and placement, `build/guillemot/4_place.odb` and timing report |
 | `make final` | clock tree, global and detailed routing, the closing round, `build/guillemot/6_final.odb` and the hand-off views |
 | `make gds` | `build/guillemot/6_final.gds` with seal ring and fill |
-| `make signoff` | the whole `signoff run` and every own check with its bad input (the flow alone took about four hours to the GDS in run r13, and sign-off's DRC is its longest check), then the metal-only ECO, its sign-off and its XOR and spare-cell checks; the two sign-off runs go one after the other, since side by side they outgrew 48 GB (run r16); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole `signoff run` and every own check with its bad input (in run r19, 1 h 38 min of flow to both GDS and 2 h 45 min of sign-off and own checks at 8 threads; sign-off's DRC is its longest check), then the metal-only ECO, its sign-off and its XOR and spare-cell checks; the two sign-off runs go one after the other, since side by side they outgrew 48 GB (run r16); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make eco` | the metal-only ECO (band B's gain step in Gray code) on the final database, `build/guillemot_eco/6_final.gds` |
 | `make views` | the hand-off views in `build/guillemot/views/` (`make views-eco` for the ECO), listed in the integration notes |
 | `make netlist-runs` | the main bench and the memory BIST runs on the final netlist (about two hours on 3 threads in run n02, builds included) |
