@@ -193,7 +193,9 @@ OWN_CHECKS := check-layout check-layout-bad check-scan check-four-state check-si
   check-current-bad check-gds-bad
 # the metal-only ECO on the base layout, its own checks and its sign-off
 ECO_CHECKS := signoff-eco check-spares check-spares-bad check-eco-xor check-eco-xor-bad
-signoff: $(BUILD_DIR)/6_final.gds $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v
+# The views are written first: sign-off's rebuilt check compares them with
+# the committed ones under views/.
+signoff: $(BUILD_DIR)/6_final.gds $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v views views-eco
 	@status=0; \
 	signoff run signoff/guillemot.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS) $(ECO_CHECKS); do \

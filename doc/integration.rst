@@ -157,60 +157,70 @@ Hand-off views
 
 ``make views`` writes the views of the final database into
 ``build/guillemot/views/``, and ``make views-eco`` those of the metal-only
-ECO into ``build/guillemot_eco/views/``. The views of this release come from
-run n02: the final database of run r15 (flow of commit 4c627e5) and its ECO
-database of run e02, written by checkout 4b34c9c, whose flow and ECO scripts
-equal those of 4c627e5. Both sets carry the same file names.
+ECO into ``build/guillemot_eco/views/``; ``make signoff`` writes both before
+it runs sign-off. The text views (LEF abstract, timing models, constraints,
+scan chain and spare-cell maps) and the checksums of every view are
+committed under ``views/guillemot/`` and ``views/guillemot_eco/``, copied
+there by ``make views-commit``; they are generated files and are not edited
+by hand. Sign-off's ``rebuilt`` check compares each committed text view with
+the one just built, in both configurations. The GDS, netlists and parasitics
+stay build outputs because of their size, and ``SHA256SUMS`` in each folder
+gives their checksums. The views of release 1.0 come from the databases of
+run r19. Both sets carry the same file names.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Base (r15)
-     - ECO (e02)
+     - Committed
+     - Compared by ``rebuilt``
    * - GDS with seal ring and fill
      - ``guillemot.gds``
-     - n02
-     - n02
+     - checksum
+     - no
    * - synthesized netlist (the ECO's from the patched RTL)
      - ``guillemot_synth.v``
-     - n02
-     - n02
+     - checksum
+     - no
    * - final netlist, without and with supply pins
      - ``guillemot.v``, ``guillemot_pg.v``
-     - n02
-     - n02
+     - checksum
+     - no
    * - parasitics at the three sign-off corners
      - ``guillemot_slow_1p08V_125C.spef``, ``guillemot_typ_1p20V_25C.spef``,
        ``guillemot_fast_1p32V_m40C.spef``
-     - n02
-     - n02
+     - checksum
+     - no
    * - constraints by mode
      - ``guillemot_func.sdc``, ``guillemot_shift.sdc``,
        ``guillemot_bist.sdc``
-     - n02
-     - n02
+     - file
+     - yes
    * - LEF abstract
      - ``guillemot.lef``
-     - n02
-     - n02
+     - file
+     - yes
    * - timing models, mode ``func``
      - ``guillemot_slow_1p08V_125C.lib``, ``guillemot_typ_1p20V_25C.lib``,
        ``guillemot_fast_1p32V_m40C.lib``
-     - n02
-     - n02
+     - file
+     - yes, figures within 1%
    * - scan chain map (the ECO keeps the base chains)
      - ``scan_chains.tsv``
-     - n02
-     - n02
+     - file
+     - yes
    * - spare-cell map (the ECO's shows its two spares as ``used``)
      - ``spare_cells.tsv``
-     - n02
-     - n02
+     - file
+     - yes
 
-``origin.txt`` names the database and the checkout that wrote the views,
-and ``SHA256SUMS`` holds a checksum of every file.
+``SHA256SUMS`` holds a checksum of every view, and ``origin.txt`` names the
+database with its checksum, the checkout that wrote the views and the
+checksum of ``SHA256SUMS``. The GDS and SPEF headers carry the time they
+were written, so a GDS or SPEF written again from the same database has
+another checksum; the netlists and the text views are written the same byte
+for byte.
 
 The parasitics come from one extraction with the kit's rules. The typical
 file is the nominal extraction, and the slow and fast files differ from it

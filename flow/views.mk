@@ -13,7 +13,7 @@ VIEW_LOGS := $(BUILD_DIR)/logs
 SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.tsv
 ECO_DIR ?= $(BUILD_DIR)_eco
 
-.PHONY: views views-eco netlist-runs netlist-runs-bad
+.PHONY: views views-eco views-commit netlist-runs netlist-runs-bad
 
 views: $(VIEW_INPUTS)
 	rm -rf $(VIEWS)
@@ -29,13 +29,22 @@ views: $(VIEW_INPUTS)
 	cp $(BUILD_DIR)/1_synth.v $(VIEWS)/guillemot_synth.v
 	cp $(SCAN_CHAINS) $(VIEWS)/scan_chains.tsv
 	python3 flow/views_check.py $(VIEWS)
-	echo "written from $(abspath $(BUILD_DIR))/6_final.odb by checkout $$(git describe --always --dirty)" \
-	  > $(VIEWS)/origin.txt
-	cd $(VIEWS) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
+	cd $(VIEWS) && sha256sum $$(ls | grep -v -e SHA256SUMS -e origin.txt) > SHA256SUMS
+	{ echo "written by make views from $(BUILD_DIR)/6_final.odb by checkout $$(git describe --always --dirty)"; \
+	  echo "database SHA-256 $$(sha256sum $(BUILD_DIR)/6_final.odb | cut -c1-64)"; \
+	  echo "SHA256SUMS SHA-256 $$(sha256sum $(VIEWS)/SHA256SUMS | cut -c1-64)"; } > $(VIEWS)/origin.txt
 
 # The metal-only ECO leaves the scan chains of the base layout as they were.
 views-eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v
 	$(MAKE) --no-print-directory -f flow/views.mk views BUILD_DIR=$(ECO_DIR) VIEW_INPUTS= SCAN_CHAINS=$(SCAN_CHAINS)
+
+# The text views and checksums of both, copied into views/ to be committed.
+COMMITTED_VIEWS := *.lef *.lib *.sdc *.tsv SHA256SUMS origin.txt
+views-commit: views views-eco
+	@for dir in $(BUILD_DIR) $(ECO_DIR); do \
+	  name=$$(basename $$dir); rm -f views/$$name/*; mkdir -p views/$$name; \
+	  (cd $$dir/views && cp $(COMMITTED_VIEWS) $(CURDIR)/views/$$name/) || exit 1; \
+	done; echo "views-commit: views/ holds the text views of $(BUILD_DIR) and $(ECO_DIR)"
 
 # Testbench and memory BIST on the final netlist. The stuck-bit run holds
 # one read-data bit of u_hist2 and must see exactly that macro's flag. The

@@ -146,3 +146,22 @@ reason = "lockup latches where a scan chain changes clock tree"
 top = "guillemot_tb"
 files = ["tb/spi_host.sv", "tb/radio_source.sv", "tb/guillemot_tb.sv"]
 plusargs = ["+test=fifo", "+test=slots"]
+
+# Hand-off views, written by make views and committed under views/guillemot/.
+# The GDS, netlists and parasitics stay build outputs for their size; their
+# checksums are committed in views/guillemot/SHA256SUMS.
+[[rebuilt]]
+committed = "views/guillemot/*.lef"
+built = "build/guillemot/views/*.lef"
+
+[[rebuilt]]
+committed = "views/guillemot/*.lib"
+built = "build/guillemot/views/*.lib"
+
+[[rebuilt]]
+committed = "views/guillemot/*.sdc"
+built = "build/guillemot/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/guillemot/*.tsv"
+built = "build/guillemot/views/*.tsv"

@@ -161,3 +161,22 @@ top = "guillemot_tb"
 files = ["$eco_dir/src/tb/spi_host.sv", "$eco_dir/src/tb/radio_source.sv", "$eco_dir/src/tb/guillemot_tb.sv"]
 plusargs = ["+test=fifo", "+test=slots"]
 
+
+# Hand-off views, written by make views-eco and committed under views/guillemot_eco/.
+# The GDS, netlists and parasitics stay build outputs for their size; their
+# checksums are committed in views/guillemot_eco/SHA256SUMS.
+[[rebuilt]]
+committed = "views/guillemot_eco/*.lef"
+built = "$eco_dir/views/*.lef"
+
+[[rebuilt]]
+committed = "views/guillemot_eco/*.lib"
+built = "$eco_dir/views/*.lib"
+
+[[rebuilt]]
+committed = "views/guillemot_eco/*.sdc"
+built = "$eco_dir/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/guillemot_eco/*.tsv"
+built = "$eco_dir/views/*.tsv"
