@@ -23,7 +23,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
 SETUP := flow/kit.tcl flow/lib.tcl flow/setup.tcl
 
-.PHONY: all synth floorplan pdn global place cts grt route closing final gds ci ci-signoff ci-flow ci-floorplan \
+.PHONY: all scan-ends synth floorplan pdn global place cts grt route closing final gds ci ci-signoff ci-flow ci-floorplan \
 	ci-early check-floorplan check-floorplan-bad check-layout check-layout-bad \
 	check-current check-current-bad check-gds-bad check-scan check-four-state check-sim-bad signoff picture clean FORCE
 
@@ -148,6 +148,11 @@ check-scan: $(BUILD_DIR)/6_final.odb
 check-four-state: $(BUILD_DIR)/6_final.odb
 	python3 checks/four_state.py --netlist $(BUILD_DIR)/6_final.v --work-dir $(CHECKS)/four_state \
 	  2>&1 | tee $(LOGS)/check_four_state.log
+
+# distance from each chain's ends to its scan pads, a report
+scan-ends: $(BUILD_DIR)/6_final.odb
+	CHECK_DB=$(BUILD_DIR)/6_final.odb CHAINS=$(BUILD_DIR)/scan_chains.tsv \
+	  openroad -no_init -exit -threads 1 checks/scan_ends.tcl 2>&1 | tee $(LOGS)/scan_ends.log
 
 # Both must fail on a broken copy of the final netlist: two chains crossed,
 # and the reset pin of the fe_en_a flop left open.
