@@ -1,6 +1,3 @@
-# Closing ECO on the routed database: design and timing repair on the
-# extracted wires of each corner, then only the nets that changed are
-# routed again.
 set corners_used {slow fast}
 source flow/setup.tcl
 

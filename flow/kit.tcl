@@ -1,5 +1,4 @@
-# kit views by corner, from PDK_ROOT and FLOW_HOME, for yosys -c and openroad
-# (libs(CORNER) holds every Liberty file of a corner, CORNER slow, typ or fast)
+# libs(CORNER): every Liberty file of the corner (slow, typ or fast)
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

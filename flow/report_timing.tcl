@@ -1,6 +1,4 @@
-# openroad -exit flow/report_timing.tcl, with ODB naming a database; MODE
-# (func), CORNER (slow) and DELAY (max, or min for hold) choose the view.
-# Prints WNS, TNS, the worst paths and the failing endpoints of each unit.
+# ODB; MODE (func), CORNER (slow), DELAY (max, or min for hold)
 
 source flow/kit.tcl
 source flow/lib.tcl

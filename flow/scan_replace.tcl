@@ -1,5 +1,4 @@
-# sourced in openroad on the floorplanned design; reads flow/kit.tcl; swaps
-# every flop for its scan twin and ties SCE to the scan_en pad
+# scan flops, SCE on the scan_en pad
 
 source flow/kit.tcl
 

@@ -1,7 +1,4 @@
-# sourced in openroad after global placement, on a design that went through
-# flow/scan_replace.tcl; reads flow/kit.tcl; stitches eight chains from
-# scan_in[k] to scan_out[k] and writes BUILD_DIR/scan_chains.tsv
-# (chain, order, flop, clock)
+# scan chains, after global placement; map in BUILD_DIR/scan_chains.tsv
 
 source flow/kit.tcl
 
@@ -116,12 +113,12 @@ foreach inst $flops {
 set flop_total [llength $flops]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set chain_length($chain) [expr {$flop_total / $chain_count + ($chain < $flop_total % $chain_count)}]
-  set chain_head($chain) {}
+  set band_domain($chain) {}
 }
 
-# The largest clock fills the chains in horizontal bands. Each other clock
-# heads a chain of its own near its centre, so that a chain changes clock
-# only once and every crossing it makes is one that the constraints bound.
+# The largest clock fills eight horizontal bands. Each other clock joins
+# the band nearest its centre, so that a chain changes clock only into and
+# out of that clock's flops, at crossings that the constraints bound.
 set main_clock ""
 dict for {name members} $domains {
   if {$main_clock eq "" || [llength $members] > [llength [dict get $domains $main_clock]]} {
@@ -132,9 +129,9 @@ proc by_y {a b} {
   expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
 }
 set main_flops [lsort -command by_y [dict get $domains $main_clock]]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set index [expr {int(($chain + 0.5) * [llength $main_flops] / $chain_count)}]
-  set band_y($chain) [lindex [[lindex $main_flops $index] getLocation] 1]
+for {set band 0} {$band < $chain_count} {incr band} {
+  set index [expr {int(($band + 0.5) * [llength $main_flops] / $chain_count)}]
+  set band_y($band) [lindex [[lindex $main_flops $index] getLocation] 1]
 }
 dict for {name members} $domains {
   if {$name eq $main_clock} {
@@ -146,36 +143,112 @@ dict for {name members} $domains {
   }
   set centre [expr {$sum / [llength $members]}]
   set best ""
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    if {[llength $chain_head($chain)] || [llength $members] >= $chain_length($chain)} {
+  for {set band 0} {$band < $chain_count} {incr band} {
+    if {[llength $band_domain($band)] || [llength $members] >= $chain_length($band)} {
       continue
     }
-    if {$best eq "" || abs($band_y($chain) - $centre) < abs($band_y($best) - $centre)} {
-      set best $chain
+    if {$best eq "" || abs($band_y($band) - $centre) < abs($band_y($best) - $centre)} {
+      set best $band
     }
   }
   if {$best eq ""} {
-    error "scan_stitch: no chain can take the $name flops"
+    error "scan_stitch: no band can take the $name flops"
   }
-  set chain_head($best) $members
+  set band_domain($best) $members
 }
 
-# order by location: columns from west to east, up and down in turn
+# columns of 40 um, east to west or west to east, up and down in turn;
+# the first column runs up when first_up is 1, else the last one does
 set column_width [expr {[ord::microns_to_dbu 40]}]
-proc snake {insts width} {
+proc columns {insts width east_first first_up} {
   set keyed {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
-    set column [expr {$x / $width}]
-    set key [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $column $key $inst]
+    set column [expr {$east_first ? -($x / $width) : $x / $width}]
+    lappend keyed [list $column $y $inst]
   }
+  set keyed [lsort -integer -index 0 $keyed]
+  foreach item $keyed {
+    dict lappend by_column [lindex $item 0] [lrange $item 1 2]
+  }
+  if {![info exists by_column]} {
+    return {}
+  }
+  set names [lsort -integer [dict keys $by_column]]
+  set count [llength $names]
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+  set index 0
+  foreach name $names {
+    set up [expr {$first_up ? $index % 2 == 0 : ($count - 1 - $index) % 2 == 0}]
+    set members [lsort -integer -index 0 -[expr {$up ? "increasing" : "decreasing"}] [dict get $by_column $name]]
+    foreach member $members {
+      lappend ordered [lindex $member 1]
+    }
+    incr index
   }
   return $ordered
 }
+
+# Out and back: the lower half of a band from east to west, then the upper
+# half from west to east, so that both ends stand at the east side, where
+# every scan pad is.
+proc out_and_back {insts width} {
+  set sorted [lsort -command by_y $insts]
+  set half [expr {[llength $sorted] / 2}]
+  set lower [columns [lrange $sorted 0 [expr {$half - 1}]] $width 1 1]
+  set upper [columns [lrange $sorted $half end] $width 0 0]
+  return [concat $lower $upper]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set in_at($chain) [pin_centre [pad_pin $block scan_in\[$chain\] p2c]]
+  set out_at($chain) [pin_centre [pad_pin $block scan_out\[$chain\] c2p]]
+}
+
+set taken 0
+for {set band 0} {$band < $chain_count} {incr band} {
+  set count [expr {$chain_length($band) - [llength $band_domain($band)]}]
+  set band_path($band) [out_and_back [lrange $main_flops $taken [expr {$taken + $count - 1}]] $column_width]
+  incr taken $count
+  set band_first($band) [[lindex $band_path($band) 0] getLocation]
+  set band_last($band) [[lindex $band_path($band) end] getLocation]
+}
+
+# Each band goes to the chain whose pads its two ends reach with the least
+# wire, in one direction or the other, over all assignments.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  for {set band 0} {$band < $chain_count} {incr band} {
+    set forward [expr {[distance $in_at($chain) $band_first($band)] + [distance $band_last($band) $out_at($chain)]}]
+    set backward [expr {[distance $in_at($chain) $band_last($band)] + [distance $band_first($band) $out_at($chain)]}]
+    set cost($chain,$band) [expr {min($forward, $backward)}]
+    set reversed($chain,$band) [expr {$backward < $forward}]
+  }
+}
+set best_cost ""
+proc assign {chain used sum picked} {
+  global chain_count cost best_cost best_pick
+  if {$best_cost ne "" && $sum >= $best_cost} {
+    return
+  }
+  if {$chain == $chain_count} {
+    set best_cost $sum
+    set best_pick $picked
+    return
+  }
+  for {set band 0} {$band < $chain_count} {incr band} {
+    if {$band ni $used} {
+      assign [expr {$chain + 1}] [linsert $used end $band] [expr {$sum + $cost($chain,$band)}] [linsert $picked end $band]
+    }
+  }
+}
+assign 0 {} 0 {}
 
 # A first stage that would end a segment swaps places with the nearest
 # flop before it that is not one.
@@ -192,16 +265,47 @@ proc clear_end {insts first_stage_name} {
   error "scan_stitch: a segment holds only synchronizer first stages"
 }
 
-set taken 0
+# Another clock's flops go in where they add the least wire, the pads
+# counted at the ends.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set count [expr {$chain_length($chain) - [llength $chain_head($chain)]}]
-  set body [lrange $main_flops $taken [expr {$taken + $count - 1}]]
-  incr taken $count
-  set segments {}
-  if {[llength $chain_head($chain)]} {
-    lappend segments [clear_end [snake $chain_head($chain) $column_width] first_stage]
+  set band [lindex $best_pick $chain]
+  set path $band_path($band)
+  if {$reversed($chain,$band)} {
+    set path [lreverse $path]
   }
-  lappend segments [clear_end [snake $body $column_width] first_stage]
+  puts [format "scan_stitch: chain %d takes band %d" $chain $band]
+  if {![llength $band_domain($band)]} {
+    set chain_order($chain) [list [clear_end $path first_stage]]
+    continue
+  }
+  set domain [columns $band_domain($band) $column_width 0 1]
+  set points [list $in_at($chain)]
+  foreach inst $path {
+    lappend points [$inst getLocation]
+  }
+  lappend points $out_at($chain)
+  set best ""
+  foreach segment [list $domain [lreverse $domain]] {
+    set head [[lindex $segment 0] getLocation]
+    set tail [[lindex $segment end] getLocation]
+    for {set index 0} {$index < [llength $points] - 1} {incr index} {
+      set before [lindex $points $index]
+      set after [lindex $points [expr {$index + 1}]]
+      set added [expr {[distance $before $head] + [distance $tail $after] - [distance $before $after]}]
+      if {$best eq "" || $added < [lindex $best 0]} {
+        set best [list $added $index $segment]
+      }
+    }
+  }
+  lassign $best added index segment
+  set segments {}
+  if {$index > 0} {
+    lappend segments [clear_end [lrange $path 0 [expr {$index - 1}]] first_stage]
+  }
+  lappend segments [clear_end $segment first_stage]
+  if {$index < [llength $path]} {
+    lappend segments [clear_end [lrange $path $index end] first_stage]
+  }
   set chain_order($chain) $segments
 }
 
@@ -221,12 +325,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set position 0
   set previous ""
+  set crossing 0
   foreach segment $chain_order($chain) {
 
     # The lockup latch is open while the launching clock is low, so the bit
     # reaches the next clock tree half a cycle later, whatever the skew.
     if {$previous ne ""} {
-      set name scan_lockup_$chain
+      set name scan_lockup_${chain}_$crossing
+      incr crossing
       set latch [odb::dbInst_create $block $latch_master $name]
       set tie [odb::dbInst_create $block $tie_master ${name}_tie]
       set tie_net [odb::dbNet_create $block ${name}_high]

@@ -1,7 +1,4 @@
-# yosys -c flow/synth.tcl, from the repository root
-# reads flow/kit.tcl, rtl/guillemot_pkg.sv and rtl/*.sv (or the files in
-# RTL_FILES, package first); writes BUILD_DIR/1_synth.v, synth_stat.txt and
-# synth_check.txt
+# RTL_FILES, when set, lists the package first
 
 yosys -import
 source flow/kit.tcl

@@ -1,6 +1,4 @@
-# openroad flow/views.tcl, with BUILD_DIR. With VIEW_CORNER (slow, typ or
-# fast) the session writes that corner's timing model, and without it the
-# netlists, abstract, parasitics, constraints and spare-cell map.
+# VIEW_CORNER set: that corner's timing model; unset: the other views
 
 # One corner a session for the timing models. A fast model written with the
 # slow corner loaded too came out near the slow delays and with the slow

@@ -64,16 +64,20 @@ def main():
     if arguments.fault == "open":
         text = set_pin(text, chains[3][500], "SCD", "")
 
-    # The lockup latch of chain 0 bypassed: the shift still works at zero
-    # delay, so only the latch count can catch it.
+    # The first lockup latch bypassed: the shift still works at zero delay,
+    # so only the latch count can catch it.
     if arguments.fault == "lockup":
-        latch_input = pin_net(text, "scan_lockup_0", "D")
-        latch_output = pin_net(text, "scan_lockup_0", "Q")
+        names = re.findall(r"\bsg13g2_dllrq_1\s+(scan_lockup_\w+)\s*\(", text)
+        if not names:
+            raise SystemExit("break_netlist: no lockup latch in the netlist")
+        latch = names[0]
+        latch_input = pin_net(text, latch, "D")
+        latch_output = pin_net(text, latch, "Q")
         pattern = r"\.SCD\(" + re.escape(latch_output.strip()) + r"\s*\)"
         text, count = re.subn(pattern, lambda match: f".SCD({latch_input})", text)
         if count != 1:
             raise SystemExit(f"break_netlist: the lockup latch output feeds {count} scan inputs")
-        start, end = instance_span(text, "scan_lockup_0")
+        start, end = instance_span(text, latch)
         text = text[:start] + text[end:]
 
     Path(arguments.output).write_text(text)
