@@ -258,3 +258,61 @@ run starts once from all ones and once from random values.
 expected and missing, and when it is set and not expected. Run n02 records
 these runs on the final netlists of run r15 and of its ECO, where every run
 passed; run n01 recorded them on the r10 netlist.
+
+Release notes
+-------------
+
+Release 1.0
+~~~~~~~~~~~
+
+Commit 26520de, release run r20. Not signed off: sign-off ends
+``SIGNOFF OPEN`` in both configurations for the board-side slew rows alone
+(limitation 1).
+
+Contents:
+
+- The base design ``guillemot`` and its metal-only ECO ``guillemot_eco``
+  (band B's gain step in Gray code, on spare cells ``spare_g044_xnor2_0``
+  and ``spare_g044_inv_0``), both built by run r19 from an empty build
+  folder; the base database equals that of run r15 byte for byte. Both GDS
+  carry seal ring and fill.
+- The hand-off views of both under ``views/``, and the checksums of every
+  view in ``SHA256SUMS``, the GDS, netlists and parasitics included, which
+  stay build outputs (GDS SHA-256 ``c6d9b73c...`` for the base and
+  ``357ad0d5...`` for the ECO, as written in run r19).
+- Runs on the final netlists (run n02, on the netlists of r15, which r19
+  rebuilt byte for byte): every run of the main testbench (12 of 12) and the
+  memory BIST, clean and with one read bit of ``u_hist2`` held, pass on the
+  base and on the ECO.
+
+Known limitations:
+
+1. Board-side slew. The 16 bond-pad pins of the output nets are held to the
+   constraints' 1.0 ns slew into the board's 10 pF: 2.81 ns at slow,
+   1.83 ns at typical and 1.30 ns at fast (run r20, both configurations).
+   No output pad of the kit reaches 1.0 ns into that load. This is a
+   sign-off limitation and not a design miss: sign-off holds each pad's
+   outside pin, listed under ``[[timing.macro_pin]]``, to the pad's own
+   tables, but refuses the bond-pad pin of the same net (signoff 1.6d:
+   "matches no macro or pad pin") and has no entry for a port. The layout
+   check's board-side item stands in: each output net holds only its pad's
+   outside pin and one bond pad. The board designer times the outputs from
+   the pad's Liberty at the board's load.
+2. Scan chain ends. Each band's chain is ordered from the band's west end
+   wherever its pads stand, so the chain heads stand 1,197 to 3,669 um
+   (Manhattan) from the core-side pins of their scan-in pads, where the
+   nearest flop stands 165 to 329 um away, and the tails 386 to 736 um from
+   their scan-out pads, nearest flop 104 to 311 um (r19's database, ``make
+   scan-ends``); the closing round had to buffer ``scan_in4``, ``scan_in5``
+   and ``scan_in7`` (run r14). Shift at 25 MHz passes in every corner and
+   the scan shift simulation passes on the final netlist (r20).
+3. One rtl compare point. Of 34,261 compare points (34,258 in the ECO), one
+   multiplier bit of ``u_chan_a`` rests on 20,000 random cycles of the RTL
+   against the final netlist, not on a proof (r20).
+4. Utilization 54.2% against 53% (r20's layout check: 1.475 mm2 of cells
+   over 2.722 mm2 of free core). The core side is a whole number of
+   30.24 um steps, and the sizing asks for 2,202.65 um, which rounds up to
+   73 steps (2,207.52 um). At 74 steps (2,237.76 um) the free core grows by
+   about 0.134 mm2, to about 51.6% utilization, 1.4 points under the target
+   against 1.2 over, and the die grows to 3,024 um square (9.14 mm2), over
+   the die-area bound of 8,964,036 um2.

@@ -11,93 +11,81 @@ standard cells.
 
 ![Routed layout](runs/routed.png)
 
-## Status
+The picture is the base layout of release 1.0 (run r15's, which run r19
+rebuilt byte for byte).
 
-The design is **not signed off**. One `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` on this commit's flow, run r19, rebuilt both
-databases from an empty build folder and ran both sign-off configurations
-whole: `SIGNOFF OPEN guillemot (not signed off): 28 passed; open:
-electrical` and `SIGNOFF OPEN guillemot_eco (not signed off): 29 passed;
-open: electrical`. The one open item in each is a sign-off limitation on
-the board-side pins of the output pads, listed in `signoff/pending` (see
-Sign-off); while it stands, neither configuration can pass and release 1.0
-cannot be made.
+## Status: release 1.0
 
-The figures below come from these runs:
+Release 1.0 is commit 26520de: the base design and its metal-only ECO as
+run r19 built them (both databases from an empty build folder, the base
+equal to r15's byte for byte), with the hand-off views committed under
+`views/`. Its release run, r20, ran `make THREADS=8 signoff
+SIGNOFF_FLAGS=--record` and `signoff run --release` for both configurations
+on that commit, and reused every stage of r19. Each figure below names the
+run that measured it; the release notes are a section of the integration
+notes.
 
-- r19 (checkout of commit 1362209, whose flow, constraints and checks are
-  this commit's, runs/r19_rebuild_signoff): `make` rebuilt both databases
-  from an empty build folder at 8 threads in 1 h 38 min, with a final
-  database equal to r15's byte for byte, then `make signoff` ran the base
-  sign-off, every own check with its bad input, the ECO's sign-off and the
-  ECO's own checks in 2 h 45 min. DRC (with fill and seal ring, no waiver)
-  and LVS pass on both GDS; every own check passed and failed on its bad
-  input. `runs/signoff.csv` holds the figures of both configurations from
-  this one run.
-- r17 (commit 132972e, runs/r17_closing_time): the closing round on the
-  machine of runs r13 to r18, 44.2 minutes on an idle machine.
-- n02 (runs/n02_netlist_runs): the hand-off views of the base and the ECO,
-  and the bench and memory BIST runs on the final netlists of r15 (whose base
-  database r19 rebuilt byte for byte): every run passes (12 bench runs each, the memory BIST clean
-  and with a stuck bit).
+The design is **not signed off**. Both configurations end `SIGNOFF OPEN`
+(`SIGNOFF OPEN guillemot (not signed off): 29 passed; open: electrical` and
+`SIGNOFF OPEN guillemot_eco (not signed off): 30 passed; open: electrical`), and `--release` fails (RELEASE_BARS), for one
+reason alone: the slew at the 16 bond-pad pins of the output nets, 2.81 ns
+at the slow corner into the board's 10 pF against the constraints' 1.0 ns.
+That row is a sign-off limitation, not a design miss. No output pad of the
+kit reaches 1.0 ns into 10 pF (the strongest, `sg13g2_IOPadOut30mA`, rises
+in 1.74 ns into 6 pF at slow); sign-off holds a pad's outside pin, listed
+under `[[timing.macro_pin]]`, to the pad's own tables, but refuses the
+bond-pad pin of the same net there and has no entry for a port. The row
+stays in `signoff/pending` with a reason that starts with `tool:`, and the
+layout check's board-side item stands in for it (see Sign-off).
 
-The picture is the r15 layout, which r19 rebuilt unchanged.
+Closed in release 1.0: timing at every corner in every mode, DRC with fill
+and seal ring and LVS on both GDS, every other sign-off check in both
+configurations, the committed views (rebuilt check 9 of 9 in each), and
+every own check with its bad input. Open, each a known limitation in the
+release notes: the bond-pad slew rows above; the scan chain heads, 1.2 to
+3.7 mm from their scan-in pads (release 1.1 orders the chains from their
+pads); one rtl compare point that rests on 20,000 random cycles and not on
+a proof; utilization 54.2% against 53%, the nearest step of the core grid.
+
+After release 1.0, main carries a new scan chain order toward release 1.1
+(run r21, recorded in `runs/`): each chain runs out and back through
+its band from the east side, where the scan pads stand. Through the closing
+round it brought the chain heads from 22.9 to 9.4 mm (in sum) from their
+scan-in pads and left no scan net for the closing round to buffer, with
+setup +0.078 ns and hold +0.052 ns on the flow's extraction. Its sign-off,
+views and release runs have not been run, so the committed views, the
+table and the status above are release 1.0's, from commit 26520de.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock | 8.474 ns (118 MHz) at the slow corner with 5% OCV, hold at every corner | met in func, shift and bist at every corner on sign-off's extraction (r19: slack check 63 of 63 in both configurations; setup +0.058 ns at slow, hold +0.050 ns at fast) |
-| Size | about 32,000 instances planned; 64,000 ceiling | 65,314 cells after synthesis at 8 lanes, size check passes (r19); planned size corrected (runs/r01) |
-| Search throughput | at least 278 hypotheses per 1,000 cycles | 332.3 (bench `workload`, r19; also on the final netlists of base and ECO in n02) |
-| Utilization | 53% of the free core area, routed cells | 54.2% (1.475 of 2.722 mm2, r19's layout check), within the own check's band |
-| Outline | frozen with the RTL, die area at most 8,964,036 um2 | die 2,994 um square, core 2,207.52 um square; goals check passes (r19, both configurations) |
-| Pads | 64, 16 a side, 6 VDD and 6 VSS core pads | as specified (layout check, r19) |
-| Scan | eight balanced chains, shift at 25 MHz | shift simulation passes on the final netlist (r19: 1,289 or 1,290 flops a chain, 3 lockup latches) |
-| Four-state reset | no control output unknown after reset | passes on the final netlist (r19) |
-| Spare cells | about 2% of instances, every row within 200 um | 1,862 cells in 133 groups (1.98%), 165.3 um at most, no group over 50 um; layout check passes (r19) |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | capacitance and fanout pass; slew over the limit only on the 16 bond-pad pins of the outputs (2.81 ns at slow into the board's 10 pF, see Sign-off), base and ECO (r19) |
-| Clock slew | 150 ps at typical | clocks check passes (r19, both configurations) |
-| rtl, equivalence, crossings | every register proved | equiv, crossings and rtl pass in both configurations (r19); one compare point of 34,261 (34,258 in the ECO), a multiplier bit, rests on 20,000 random cycles, not on a proof |
-| Antenna, routing | clean, Metal2 to Metal5 | antenna and routing pass in both configurations (r19, 6 of 6 routing items each) |
-| DRC, LVS, fill, seal ring | clean | DRC passes with fill and seal ring, no waiver, on the base's and the ECO's GDS (r19, 3 of 3 each; 810 markers inside the pads' black boxes not counted); LVS passes on both (r19, 25 of 25 each) |
-| Bench, coverage | every run passes on RTL and netlists; 90% of lines and branches | bench and gatesim pass in both configurations (r19, the ECO with the patched bench); 98.5% of lines and 97.2% of branches by the main bench alone (r19); every main-bench run passes on both final netlists (n02, 12 of 12 each) |
-| Mutants | 85% of the draw, 70% of the control set, by the main bench | 90.0% and 100% in both configurations (r19); survivors 9 and 15, whose reasons runs/m04 gives |
-| Power grid | IR drop and current density within limits | ir passes in both configurations (r19: 0.47% on VDD, 0.55% on VSS against 1.6%); current density 36.4% of the DC limit at worst (r19) |
-| Closing round | well under an hour, no router violation or antenna fault | r19: 16.4 minutes, one router call, no violation or antenna fault, the database equal to r15's byte for byte, on a machine whose cores are about three times as fast as those of r13 to r18; there, r17: 44.2 minutes on an idle machine (r15: 60.5 under load; r13: 89.9), of which pin access and the router's first two passes over the whole die took 36 |
-| Own checks | each passes, and fails on its bad input | r19: layout, scan shift, four-state, current density, spare cells and ECO XOR pass, and each and the GDS check fail on their bad inputs |
-| Metal-only ECO | XOR on metal only, spare-cell check | 2 spares of group g044 used, 1,860 left; spare and XOR checks pass and fail on their bad inputs; the ECO's whole sign-off: 29 checks pass, DRC and LVS among them, and electrical is open on its pending row alone (r19) |
-| Hand-off views | GDS, netlists, SPEF, SDC, LEF, Liberty, spare map, for base and ECO | built and checked for both (n02); the bench and memory BIST (clean, and with a stuck bit that sets exactly its macro's flag) pass on both final netlists (n02) |
+| Core clock | 8.474 ns (118 MHz) at the slow corner with 5% OCV, hold at every corner | met in func, shift and bist at every corner on sign-off's extraction, both configurations: setup +0.058 ns at slow, hold +0.050 ns at fast (r20) |
+| Size | about 32,000 instances planned; 64,000 ceiling | 65,314 cells after synthesis at 8 lanes, size check passes (r20); planned size corrected in run r01 |
+| Search throughput | at least 278 hypotheses per 1,000 cycles | 332.3 (bench `workload`, r20; also on the final netlists of base and ECO, n02) |
+| Utilization | 53% of the free core area, routed cells | 54.2% (1.475 of 2.722 mm2, r20's layout check); the next core step gives 51.6% and a die over the area bound (release notes) |
+| Outline | die area at most 8,964,036 um2 | die 2,994 um square, core 2,207.52 um square; goals check passes (r20, both configurations) |
+| Pads | 64, 16 a side, 6 VDD and 6 VSS core pads | as specified (layout check, r20) |
+| Scan | eight balanced chains, shift at 25 MHz | shift simulation passes on the final netlist (r20: 1,289 or 1,290 flops a chain, 3 lockup latches); chain heads 1.2 to 3.7 mm from their scan-in pads, where the nearest flop stands within 0.33 mm (r19's database, `make scan-ends`) |
+| Four-state reset | no control output unknown after reset | passes on the final netlist (r20) |
+| Spare cells | about 2% of instances, every row within 200 um | 1,862 cells in 133 groups (1.98%), 165.3 um at most, no group over 50 um (layout check, r20) |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | capacitance and fanout pass; slew over the limit only on the 16 bond-pad pins of the outputs, 2.81 ns at slow, a sign-off limitation (r20, base and ECO) |
+| Clock slew | 150 ps at typical | clocks check passes (r20, both configurations) |
+| rtl, equivalence, crossings | every register proved | equiv, crossings and rtl pass in both configurations (r20); one compare point of 34,261 (34,258 in the ECO), a multiplier bit, rests on 20,000 random cycles |
+| Antenna, routing | clean, Metal2 to Metal5 | antenna and routing pass in both configurations (r20) |
+| DRC, LVS, fill, seal ring | clean | DRC passes with fill and seal ring, no waiver, on both GDS (r20, 3 of 3 each); LVS passes on both (r20, 25 of 25 each) |
+| Bench, coverage | every run passes on RTL and netlists; 90% of lines and branches | bench and gatesim pass in both configurations (r20); 98.5% of lines and 97.2% of branches by the main bench (r20); every main-bench run passes on both final netlists (n02, 12 of 12 each) |
+| Mutants | 85% of the draw, 70% of the control set | 90.0% and 100% in both configurations (r20) |
+| Power grid | IR drop and current density within limits | IR drop 0.47% on VDD, 0.55% on VSS against 1.6% (r20); current density 36.4% of the DC limit at worst (r20) |
+| Closing round | well under an hour, no router violation or antenna fault | 16.4 minutes, one router call, no violation or antenna fault (r19; 44.2 minutes on the slower machine of r17) |
+| Own checks | each passes, and fails on its bad input | layout, scan shift, four-state, current density, spare cells and ECO XOR pass, and each and the GDS check fail on their bad inputs (r20) |
+| Metal-only ECO | XOR on metal only, spare-cell check | 2 spares of group g044 used, 1,860 left (r19); spare and XOR checks pass and fail on their bad inputs (r20) |
+| Hand-off views | GDS, netlists, SPEF, SDC, LEF, Liberty, spare map, for base and ECO | text views and checksums committed under `views/`, rebuilt check 9 of 9 in each configuration (r20); bench and memory BIST pass on both final netlists (n02) |
 
-Closed since the last page: DRC of the ECO's GDS, the ECO's sign-off as
-one whole run, and both databases rebuilt by `make` from an empty build
-folder, equal to r15's (r19). Open: the board-side slew rows (a sign-off
-limitation, see Sign-off), and with them SIGNOFF PASS and release 1.0,
-which needs `signoff/pending` empty; the scan chain heads, which stand
-2.3 mm from their scan-in pads, because each band's chain order starts at
-the band's west end wherever the pad is (`flow/scan_stitch.tcl`; a fix
-reruns the flow from global placement, and was not made). The closing
-round's time depends on the machine: 16.4 minutes in r19, 44.2 on the
-slower machine of r17.
-
-The RTL is frozen as it stands in the commit of this page. Later changes to
-the logic need a reason from a report, a review or a failing test, and are
-made as ECOs on the routed database with the RTL change as a patch. The
-outline is frozen with it: a core of 2,207.52 um square in a die of 2,994 um
-square (8.96 mm2), which gives 53% utilization of the free core area for a
-routed cell area of 1.45 times the synthesized one (the growth measured in
-run r08). Sign-off holds the die area to it as a goal.
-
-Three logic changes came after the freeze, each with a report or a failing
-test as its reason, and each rebuilds the design from synthesis. The search hit stage
-holds only the group number of a pending start, because the rtl check of
-run r09 found eight `hit_start` registers whose netlist differs from the RTL
-from a random start. Every memory collar keeps its own BIST operation and
-check registers, because synthesis had merged them into one set whose nets
-ran to all 13 macros and broke the BIST pins' slew limit (910 pins in run
-r10). A tracker is released by its band's reset or enable only while it is
-busy, because the gate-level bench of run r11 showed that a free tracker
-whose last packet was in a band that is now off dropped the next hit
-allocated to it (runs/g01). The floorplan keeps the frozen core side and
-reports the side that the new netlist would ask for.
+The RTL is frozen as it stands, and later logic changes are metal-only ECOs
+with the RTL change as a patch. The outline is frozen with it: a core of
+2,207.52 um square in a die of 2,994 um square (8.96 mm2), sized for 53%
+utilization at a routed cell area of 1.45 times the synthesized one (the
+growth of run r08). The notes of `runs/` keep the status history and the
+logic changes made after the freeze.
 
 ## Layout of the repository
 
@@ -113,6 +101,7 @@ reports the side that the new netlist would ask for.
 | `checks/` | the project's own checks: layout, current density, scan shift and four-state simulations, the ECO's XOR and spare cells, runs on the final netlist |
 | `eco/` | the metal-only ECO: RTL and bench patches, the ECO stage and its make rules |
 | `signoff/` | sign-off configuration and the locked limits |
+| `views/` | the hand-off text views of the base and the ECO with the checksums of every view, generated by `make views-commit` |
 | `runs/` | run table and a record of each run that decided something |
 
 ## Building
@@ -130,9 +119,11 @@ the same count.
 | `make place` | floorplan, power grid, scan and placement, `build/guillemot/4_place.odb` and timing report |
 | `make final` | clock tree, global and detailed routing, the closing round, `build/guillemot/6_final.odb` and the hand-off views |
 | `make gds` | `build/guillemot/6_final.gds` with seal ring and fill |
-| `make signoff` | the whole `signoff run` and every own check with its bad input (in run r19, 1 h 38 min of flow to both GDS and 2 h 45 min of sign-off and own checks at 8 threads; sign-off's DRC is its longest check), then the metal-only ECO, its sign-off and its XOR and spare-cell checks; the two sign-off runs go one after the other, since side by side they outgrew 48 GB (run r16); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the hand-off views, the whole `signoff run` and every own check with its bad input (in run r19, 1 h 38 min of flow to both GDS and 2 h 45 min of sign-off and own checks at 8 threads; sign-off's DRC is its longest check), then the metal-only ECO, its sign-off and its XOR and spare-cell checks; the two sign-off runs go one after the other, since side by side they outgrew 48 GB (run r16); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make eco` | the metal-only ECO (band B's gain step in Gray code) on the final database, `build/guillemot_eco/6_final.gds` |
-| `make views` | the hand-off views in `build/guillemot/views/` (`make views-eco` for the ECO), listed in the integration notes |
+| `make views` | the hand-off views in `build/guillemot/views/` (`make views-eco` for the ECO), listed in the integration notes; `make signoff` writes both first |
+| `make views-commit` | copies the text views and checksums of both into `views/`, whose files sign-off's rebuilt check compares with the views just built |
+| `make scan-ends` | a report of each scan chain's distance from its ends to its scan pads |
 | `make netlist-runs` | the main bench and the memory BIST runs on the final netlist (about two hours on 3 threads in run n02, builds included) |
 | `make picture` | `build/guillemot/guillemot.png` of the final database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
