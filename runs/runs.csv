@@ -18,4 +18,5 @@ r16,4b34c9c,make signoff on r15's build (both sign-off processes killed for want
 r17,132972e,closing round again on r13's routed database (timing on an idle machine; database equal to r15's),8,,1.475,0.058,0.000,0.050,0,,8,r17_closing_time.rst
 r18,7fe0e22,make signoff on r15's build (whole base sign-off with its record; the ECO's whole sign-off stopped at its start and its drc run in e04),8,65314,1.475,0.058,0.000,0.050,0,0,8,r18_signoff.rst
 r19,1362209,rebuilt from an empty build folder; make signoff (base and ECO sign-off whole; ECO DRC passes),8,65314,1.475,0.058,0.000,0.050,0,0,8,r19_rebuild_signoff.rst
+r20,26520de,release run of release 1.0: make signoff (views written; no stage redone) then --release for base and ECO,8,65314,1.475,0.058,0.000,0.050,0,0,8,r20_release.rst
 r21,60176db,scan chains ordered out and back from their pads; rerun from synthesis through the closing round and the ECO stage (no sign-off yet),8,65314,1.474,0.078,0.000,0.052,0,,8,r21_scan_order.rst
