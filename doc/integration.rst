@@ -266,8 +266,8 @@ Release 1.0
 ~~~~~~~~~~~
 
 Commit 26520de, release run r20. Not signed off: sign-off ends
-``SIGNOFF OPEN`` in both configurations for the board-side slew rows alone
-(limitation 1).
+``SIGNOFF OPEN`` in both configurations, and ``signoff run --release``
+fails, on the board-side slew rows alone (limitation 1).
 
 Contents:
 
@@ -309,7 +309,12 @@ Known limitations:
 3. One rtl compare point. Of 34,261 compare points (34,258 in the ECO), one
    multiplier bit of ``u_chan_a`` rests on 20,000 random cycles of the RTL
    against the final netlist, not on a proof (r20).
-4. Utilization 54.2% against 53% (r20's layout check: 1.475 mm2 of cells
+4. One mutant missed by the main bench alone. Of 30 mutants drawn, the main
+   bench catches 27 (90.0%, run r20, both configurations). Mutant 4, bit 8
+   of a path register of Viterbi state 13 inverted, is caught only by the
+   ``slots`` run of the extra bench; mutants 9 and 15 survive every bench,
+   for the reasons that run m04 records.
+5. Utilization 54.2% against 53% (r20's layout check: 1.475 mm2 of cells
    over 2.722 mm2 of free core). The core side is a whole number of
    30.24 um steps, and the sizing asks for 2,202.65 um, which rounds up to
    73 steps (2,207.52 um). At 74 steps (2,237.76 um) the free core grows by

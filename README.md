@@ -27,25 +27,30 @@ notes.
 
 The design is **not signed off**. Both configurations end `SIGNOFF OPEN`
 (`SIGNOFF OPEN guillemot (not signed off): 29 passed; open: electrical` and
-`SIGNOFF OPEN guillemot_eco (not signed off): 30 passed; open: electrical`), and `--release` fails (RELEASE_BARS), for one
-reason alone: the slew at the 16 bond-pad pins of the output nets, 2.81 ns
-at the slow corner into the board's 10 pF against the constraints' 1.0 ns.
-That row is a sign-off limitation, not a design miss. No output pad of the
-kit reaches 1.0 ns into 10 pF (the strongest, `sg13g2_IOPadOut30mA`, rises
-in 1.74 ns into 6 pF at slow); sign-off holds a pad's outside pin, listed
-under `[[timing.macro_pin]]`, to the pad's own tables, but refuses the
-bond-pad pin of the same net there and has no entry for a port. The row
-stays in `signoff/pending` with a reason that starts with `tool:`, and the
-layout check's board-side item stands in for it (see Sign-off).
+`SIGNOFF OPEN guillemot_eco (not signed off): 30 passed; open: electrical`),
+and `--release` fails on the same one bar in each (`SIGNOFF FAIL guillemot
+(not signed off): 30 passed; failed: electrical`, and 31 passed for the
+ECO), for one reason alone: the slew at the 16 bond-pad pins of the output
+nets, 2.81 ns at the slow corner into the board's 10 pF against the
+constraints' 1.0 ns. That row is a sign-off limitation, not a design miss.
+No output pad of the kit reaches 1.0 ns into 10 pF (the strongest,
+`sg13g2_IOPadOut30mA`, rises in 1.74 ns into 6 pF at slow); sign-off holds a
+pad's outside pin, listed under `[[timing.macro_pin]]`, to the pad's own
+tables, but refuses the bond-pad pin of the same net there and has no entry
+for a port. The row stays in `signoff/pending` with a reason that starts
+with `tool:`, and the layout check's board-side item stands in for it (see
+Sign-off).
 
 Closed in release 1.0: timing at every corner in every mode, DRC with fill
 and seal ring and LVS on both GDS, every other sign-off check in both
 configurations, the committed views (rebuilt check 9 of 9 in each), and
 every own check with its bad input. Open, each a known limitation in the
-release notes: the bond-pad slew rows above; the scan chain heads, 1.2 to
-3.7 mm from their scan-in pads (release 1.1 orders the chains from their
-pads); one rtl compare point that rests on 20,000 random cycles and not on
-a proof; utilization 54.2% against 53%, the nearest step of the core grid.
+release notes: mutant 4 (a Viterbi path register bit), which the main bench
+alone misses and the extra bench catches; the bond-pad slew rows above; the
+scan chain heads, 1.2 to 3.7 mm from their scan-in pads (release 1.1 orders
+the chains from their pads); one rtl compare point that rests on 20,000
+random cycles and not on a proof; utilization 54.2% against 53%, the nearest
+step of the core grid.
 
 After release 1.0, main carries a new scan chain order toward release 1.1
 (run r21, recorded in `runs/`): each chain runs out and back through
@@ -73,7 +78,7 @@ table and the status above are release 1.0's, from commit 26520de.
 | Antenna, routing | clean, Metal2 to Metal5 | antenna and routing pass in both configurations (r20) |
 | DRC, LVS, fill, seal ring | clean | DRC passes with fill and seal ring, no waiver, on both GDS (r20, 3 of 3 each); LVS passes on both (r20, 25 of 25 each) |
 | Bench, coverage | every run passes on RTL and netlists; 90% of lines and branches | bench and gatesim pass in both configurations (r20); 98.5% of lines and 97.2% of branches by the main bench (r20); every main-bench run passes on both final netlists (n02, 12 of 12 each) |
-| Mutants | 85% of the draw, 70% of the control set | 90.0% and 100% in both configurations (r20) |
+| Mutants | 85% of the draw, 70% of the control set | 90.0% and 100% by the main bench alone in both configurations (r20); survivors 4, 9 and 15 of 30, of which the extra bench's `slots` run catches 4 |
 | Power grid | IR drop and current density within limits | IR drop 0.47% on VDD, 0.55% on VSS against 1.6% (r20); current density 36.4% of the DC limit at worst (r20) |
 | Closing round | well under an hour, no router violation or antenna fault | 16.4 minutes, one router call, no violation or antenna fault (r19; 44.2 minutes on the slower machine of r17) |
 | Own checks | each passes, and fails on its bad input | layout, scan shift, four-state, current density, spare cells and ECO XOR pass, and each and the GDS check fail on their bad inputs (r20) |
