@@ -23,7 +23,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
 SETUP := flow/kit.tcl flow/lib.tcl flow/setup.tcl
 
-.PHONY: all scan-ends synth floorplan pdn global place cts grt route closing final gds ci ci-signoff ci-flow ci-floorplan \
+.PHONY: all scan-ends synth floorplan pdn global place cts grt route closing limits final gds ci ci-signoff ci-flow ci-floorplan \
 	ci-early check-floorplan check-floorplan-bad check-layout check-layout-bad \
 	check-current check-current-bad check-gds-bad check-scan check-four-state check-sim-bad signoff picture clean FORCE
 
@@ -38,6 +38,7 @@ cts: $(BUILD_DIR)/5_1_cts.odb
 grt: $(BUILD_DIR)/5_2_grt.odb
 route: $(BUILD_DIR)/5_3_route.odb
 closing: $(BUILD_DIR)/5_4_closing.odb
+limits: $(BUILD_DIR)/5_5_limits.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -63,8 +64,9 @@ $(eval $(call stamp,place,$(BUILD_DIR)/4_1_global.odb $(SETUP) $(SDC) flow/place
 $(eval $(call stamp,cts,$(BUILD_DIR)/4_place.odb $(SETUP) $(SDC) flow/cts.tcl flow/cts_shift.tcl flow/spares.tcl,threads $(THREADS)))
 $(eval $(call stamp,grt,$(BUILD_DIR)/5_1_cts.odb $(SETUP) $(SDC) flow/global_route.tcl,threads $(THREADS)))
 $(eval $(call stamp,route,$(BUILD_DIR)/5_2_grt.odb $(SETUP) $(SDC) flow/route.tcl,threads $(THREADS)))
-$(eval $(call stamp,closing,$(BUILD_DIR)/5_3_route.odb $(SETUP) $(SDC) flow/closing.tcl,threads $(THREADS)))
-$(eval $(call stamp,final,$(BUILD_DIR)/5_4_closing.odb $(SETUP) $(SDC) flow/final.tcl,))
+$(eval $(call stamp,closing,$(BUILD_DIR)/5_3_route.odb $(SETUP) $(SDC) flow/closing.tcl flow/incremental.tcl,threads $(THREADS)))
+$(eval $(call stamp,limits,$(BUILD_DIR)/5_4_closing.odb $(SETUP) $(SDC) flow/limits.tcl flow/incremental.tcl,threads $(THREADS)))
+$(eval $(call stamp,final,$(BUILD_DIR)/5_5_limits.odb $(SETUP) $(SDC) flow/final.tcl,))
 $(eval $(call stamp,gds,$(BUILD_DIR)/6_final.odb flow/gds.py flow/kit.tcl,))
 $(eval $(call stamp,place_timing,$(BUILD_DIR)/4_place.odb flow/kit.tcl $(SDC) flow/report_timing.tcl,))
 $(eval $(call stamp,picture,$(BUILD_DIR)/6_final.odb flow/picture.tcl,))
@@ -99,6 +101,11 @@ $(BUILD_DIR)/5_3_route.odb: $(STAMPS)/route.sha | $(LOGS) $(REPORTS)
 
 $(BUILD_DIR)/5_4_closing.odb: $(STAMPS)/closing.sha | $(LOGS) $(REPORTS)
 	$(OPENROAD) flow/closing.tcl > $(LOGS)/5_4_closing.log 2>&1 || (tail -20 $(LOGS)/5_4_closing.log; false)
+
+# extraction in a session of its own, then the repair of the nets over a limit
+$(BUILD_DIR)/5_5_limits.odb: $(STAMPS)/limits.sha | $(LOGS) $(REPORTS)
+	LIMITS_STEP=extract $(OPENROAD) flow/limits.tcl > $(LOGS)/5_5_extract.log 2>&1 || (tail -20 $(LOGS)/5_5_extract.log; false)
+	$(OPENROAD) flow/limits.tcl > $(LOGS)/5_5_limits.log 2>&1 || (tail -20 $(LOGS)/5_5_limits.log; false)
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha | $(LOGS) $(REPORTS)
 	$(OPENROAD) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; false)

@@ -553,7 +553,11 @@ cell. A closing round on the routed database repairs slew, load, setup and
 hold on the extracted wires of each corner, keeps every unchanged cell in
 place, removes the wires of the nets whose pins, cells or places changed
 (and of any net that then loses its pin access), and routes them again
-incrementally; the other wires stay.
+incrementally; the other wires stay. The round judges the nets that it
+changes by their old extraction, so a limits stage follows: it extracts the
+closed layout, repairs the nets within 10% of a slew or capacitance limit
+in the same way, extracts again and stops the flow on any core pin still
+over a limit.
 
 Every estimate and extraction of the flow takes the via resistance of the
 technology LEF (20 ohm a cut on Via1 to Via4) and the capacitance of the

@@ -1,15 +1,9 @@
 set corners_used {slow fast}
 source flow/setup.tcl
+source flow/incremental.tcl
 
 read_db $build_dir/5_3_route.odb
 set_flow_rc
-set_dont_use [concat $dont_use_cells sg13g2_buf_1]
-set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
-set_propagated_clock [all_clocks]
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set block [ord::get_db_block]
-set start_time [clock seconds]
 
 # The routing stage extracts in its own session after writing the database.
 # Extraction here would reorder the routed wires and drop the router's
@@ -24,40 +18,14 @@ set start_time [clock seconds]
 # and no buffer of the smallest drive (in run r14 a new fan-out buffer
 # sg13g2_buf_1 drove 8 loads over 500 um at 1.16 ns, and a single buffer
 # beside the scan_in7 pad drove its 2.3 mm net at 1.77 ns).
-foreach corner $corners_used {
-  read_spef -corner $corner $build_dir/closing/routed_$corner.spef
-}
+read_routed $build_dir/closing/routed
+set block [ord::get_db_block]
+set start_time [clock seconds]
 
 set report [open $build_dir/reports/5_4_closing.rpt w]
-proc summary {report label} {
-  puts $report [format "%s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $label \
-    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
-  flush $report
-}
 summary $report routed
 
-# pins and places of every net, to find what the repair touched
-proc net_state {net} {
-  set state {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend state [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
-  }
-  return [lsort $state]
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    set before([$net getName]) [net_state $net]
-  }
-}
-
-# master and place of every cell
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-foreach inst [$block getInsts] {
-  set placed([$inst getName]) [cell_state $inst]
-}
+record_state
 
 # repair_design neither buffers nor resizes a net that a pad or a memory
 # drives: in run r13 three scan inputs ran 2.3 mm from their pads at the east
@@ -66,28 +34,6 @@ foreach inst [$block getInsts] {
 # limit at a corner on the extracted wires, gets one buffer beside its driver
 # pin, and repair_design then mends the net that the buffer drives like any
 # other. Nets on the board side of a pad hold a port and are left alone.
-proc limit_misses {} {
-  # pins over a slew or capacitance limit at any corner: dict pin -> text
-  set misses {}
-  foreach corner $::corners_used {
-    # with_output_to_variable runs its body in its own scope, where $corner
-    # is unknown, and hides the error: redirect by hand
-    sta::redirect_string_begin
-    set failed [catch {report_check_types -max_slew -max_capacitance -violators -no_line_splits -corner $corner} message]
-    set text [sta::redirect_string_end]
-    if {$failed} {
-      error "limit_misses: $message"
-    }
-    foreach line [split $text "\n"] {
-      if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line - pin limit value]} {
-        dict set misses $pin "$value (limit $limit) at $corner"
-      } elseif {[string match *VIOLATED* $line]} {
-        error "limit_misses: unread line: $line"
-      }
-    }
-  }
-  return $misses
-}
 proc buffer_fixed_drivers {buffer} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -164,41 +110,13 @@ repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer" 
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 summary $report repaired
 
-# Only new and resized cells move in legalization. A cell moved under the
-# routed wires of other nets shorts to them. The others stay locked through
-# the antenna repair below, which legalizes its diodes.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [info exists placed($name)] && $placed($name) eq [cell_state $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+# the cells that kept their places stay locked through the antenna repair
+# below, which legalizes its diodes
+set locked [lock_unchanged]
 detailed_placement
 check_placement -verbose
 summary $report legalized
 
-# wires of the nets whose pins, cells or places changed
-proc unroute_changed {} {
-  upvar #0 before before
-  set changed {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    if {[info exists before($name)] && $before($name) eq [net_state $net]} {
-      continue
-    }
-    lappend changed $net
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  return $changed
-}
 set changed [unroute_changed]
 puts $report "nets routed again: [llength $changed]"
 global_route -end_incremental
@@ -225,64 +143,9 @@ puts $report "nets routed again with the diodes: [llength $rerouted]"
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
-# A pin that an untouched net reaches over an old wire can lose its access
-# point next to a new cell (DRT-1231). Those nets lose their wires too and
-# the router runs once more.
-proc route_changed {name} {
-  if {![catch {detailed_route -output_drc $::build_dir/reports/$name.rpt -verbose 1} message]} {
-    return
-  }
-  puts "detailed_route stopped: $message"
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  set count 0
-  foreach inst [regexp -all -inline {[^ ]+(?=/)} $message] {
-    set cell [[ord::get_db_block] findInst $inst]
-    if {$cell eq "NULL"} {
-      continue
-    }
-    foreach iterm [$cell getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr count
-      }
-    }
-  }
-  if {$count == 0} {
-    error $message
-  }
-  puts "wires removed from $count nets without pin access"
-  global_route -start_incremental
-  global_route -end_incremental
-  detailed_route -output_drc $::build_dir/reports/${name}_access.rpt -verbose 1
-}
 route_changed 5_4_closing_drc
 
-# antenna faults on the new wires, as in the routing stage
-set round 0
-while {[check_antennas] && $round < 3} {
-  incr round
-  remove_fillers
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend locked $inst
-    }
-  }
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-  foreach inst $locked {
-    $inst setPlacementStatus LOCKED
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  detailed_route -output_drc $build_dir/reports/5_4_closing_drc_$round.rpt -verbose 1
-}
+set round [antenna_rounds 5_4_closing]
 puts $report "antenna repair rounds: $round"
 check_antennas -report_file $build_dir/reports/5_4_antennas.rpt
 puts $report [format "run time %.1f minutes" [expr {([clock seconds] - $start_time) / 60.0}]]

@@ -1,7 +1,7 @@
 set corners_used {slow fast}
 source flow/setup.tcl
 
-read_db $build_dir/5_4_closing.odb
+read_db $build_dir/5_5_limits.odb
 set_flow_rc
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc

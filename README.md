@@ -102,7 +102,7 @@ logic changes made after the freeze.
 | `model/` | bit-exact Python reference model and the generator of `tests/cases/` |
 | `tests/cases/` | generated bench stimulus and expected results, and the bad inputs of the project's own checks |
 | `constraints/` | SDC by mode (`func`, `shift`, `bist`), arranged by clock and interface |
-| `flow/` | Tcl flow: synthesis, floorplan, pads, macros, power grid, scan, placement, spare cells, clock tree, routing, closing round, GDS |
+| `flow/` | Tcl flow: synthesis, floorplan, pads, macros, power grid, scan, placement, spare cells, clock tree, routing, closing round, limits stage, GDS |
 | `checks/` | the project's own checks: layout, current density, scan shift and four-state simulations, the ECO's XOR and spare cells, runs on the final netlist |
 | `eco/` | the metal-only ECO: RTL and bench patches, the ECO stage and its make rules |
 | `signoff/` | sign-off configuration and the locked limits |
@@ -122,7 +122,7 @@ the same count.
 |---|---|
 | `make synth` | `build/guillemot/1_synth.v` |
 | `make place` | floorplan, power grid, scan and placement, `build/guillemot/4_place.odb` and timing report |
-| `make final` | clock tree, global and detailed routing, the closing round, `build/guillemot/6_final.odb` and the hand-off views |
+| `make final` | clock tree, global and detailed routing, the closing round, the limits stage, `build/guillemot/6_final.odb` and the hand-off views |
 | `make gds` | `build/guillemot/6_final.gds` with seal ring and fill |
 | `make signoff` | the hand-off views, the whole `signoff run` and every own check with its bad input (in run r19, 1 h 38 min of flow to both GDS and 2 h 45 min of sign-off and own checks at 8 threads; sign-off's DRC is its longest check), then the metal-only ECO, its sign-off and its XOR and spare-cell checks; the two sign-off runs go one after the other, since side by side they outgrew 48 GB (run r16); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make eco` | the metal-only ECO (band B's gain step in Gray code) on the final database, `build/guillemot_eco/6_final.gds` |
