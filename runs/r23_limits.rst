@@ -68,3 +68,20 @@ of ``hist_dout[38]`` did in r21. The re-extraction judges the result, and
 the stage stops the flow if a pin is left over a limit, but it does not
 keep a resized cell near its place. The delay gate ``hold21145`` became a
 buffer; hold stays +0.052 ns at its worst.
+
+Sign-off's timing groups on the new base
+----------------------------------------
+
+``signoff run signoff/guillemot.toml --only electrical,slack,clocks -j 3``
+on the final database, beside the ECO stage: ``SIGNOFF PARTIAL guillemot
+(not signed off): 2 passed; open: electrical``. Electrical lists the 16
+bond-pad pins alone in every mode and corner (2.812 ns at slow, 1.834 ns at
+typical, 1.298 ns at fast), the pending row; r22 listed 21 at slow. Slack
+passes 63 of 63 (setup +0.078354 ns, hold +0.052116 ns; shift setup
+15.79 ns at slow and 17.57 ns at fast, as in r22) and clocks 27 of 27
+(``scan_clk`` skew at its port 1.195 ns at slow against 1.2 ns; r22
+1.196 ns, r19 1.161 ns).
+
+Not yet run on these databases: the rest of sign-off in both
+configurations (DRC and LVS among it), the own checks, the ECO's checks and
+the release runs.
