@@ -262,6 +262,42 @@ passed; run n01 recorded them on the r10 netlist.
 Release notes
 -------------
 
+Release 1.1 (in preparation)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Not released: the whole sign-off of its databases and its release runs have
+not been run. The databases are run r23's; sign-off's electrical, slack and
+clocks groups on the base (r23) give the same verdict as release 1.0's,
+open on the bond-pad slew rows alone.
+
+Changes against release 1.0:
+
+- Scan chain order. Each chain runs out and back through its band from the
+  east side, where all 16 scan pads stand, and each band goes to the chain
+  whose pads its ends reach with the least wire. Chain heads stand 338 to
+  2,053 um from their scan-in pads (sum 9.4 mm; release 1.0: 1,197 to
+  3,669 um, sum 22.9 mm) and tails 243 to 1,162 um from their scan-out pads
+  (r23's database, ``make scan-ends``); the closing round buffers no scan
+  net (release 1.0: three, with 22 repeaters). Six lockup latches, one at
+  each change of clock inside a chain (release 1.0: three). Shift setup is
+  15.79 ns at slow (release 1.0: 17.31 ns) and ``scan_clk`` skew at its
+  port 1.195 ns against 1.2 ns (release 1.0: 1.161 ns).
+- Limits stage. After the closing round the flow extracts the closed layout,
+  repairs the nets within 10% of a slew or capacitance limit, routes the
+  changed nets, extracts again and stops on any core pin over a limit. In
+  r23 it sized up one flop whose net the closing round had left at 1.02 ns
+  and routed ten nets again.
+- Views: Liberty at three corners and the scan chain map are r23's; LEF,
+  SDC and the spare-cell map are as in release 1.0.
+
+Known limitations: those of release 1.0, with the scan chain ends of
+limitation 2 as above (scan_in0 to scan_in4 and scan_out7 have no flop
+within 300 um, and the heads of chains 1, 2, 4, 5, 6 and 7 stand over
+1 mm from their pads), and one more: the limits stage legalizes a resized
+cell with every other cell locked, and in r23 moved the flop that it sized
+144 um from its place, which the stage's second extraction judges but does
+not prevent.
+
 Release 1.0
 ~~~~~~~~~~~
 

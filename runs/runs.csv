@@ -20,3 +20,5 @@ r18,7fe0e22,make signoff on r15's build (whole base sign-off with its record; th
 r19,1362209,rebuilt from an empty build folder; make signoff (base and ECO sign-off whole; ECO DRC passes),8,65314,1.475,0.058,0.000,0.050,0,0,8,r19_rebuild_signoff.rst
 r20,26520de,release run of release 1.0: make signoff (views written; no stage redone) then --release for base and ECO,8,65314,1.475,0.058,0.000,0.050,0,0,8,r20_release.rst
 r21,60176db,scan chains ordered out and back from their pads; rerun from synthesis through the closing round and the ECO stage (no sign-off yet),8,65314,1.474,0.078,0.000,0.052,0,,8,r21_scan_order.rst
+r22,aba7cc6,make signoff on r21's build (base sign-off whole: open on electrical with five core pins on one net over the slew limit besides the bond-pad pins; ECO sign-off stopped),8,65314,1.474,0.078,0.000,0.052,0,0,8,r22_signoff.rst
+r23,53ae292,rebuilt from an empty build folder with the limits stage; through both GDS and the ECO stage (sign-off's electrical slack and clocks groups only),8,65314,1.474,0.078,0.000,0.052,0,,8,r23_limits.rst

@@ -11,8 +11,8 @@ standard cells.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the base layout of release 1.0 (run r15's, which run r19
-rebuilt byte for byte).
+The picture is the base layout of run r23 (release 1.1's scan order and
+limits stage; not yet signed off).
 
 ## Status: release 1.0
 
@@ -52,14 +52,23 @@ the chains from their pads); one rtl compare point that rests on 20,000
 random cycles and not on a proof; utilization 54.2% against 53%, the nearest
 step of the core grid.
 
-After release 1.0, main carries a new scan chain order toward release 1.1
-(run r21, recorded in `runs/`): each chain runs out and back through
-its band from the east side, where the scan pads stand. Through the closing
-round it brought the chain heads from 22.9 to 9.4 mm (in sum) from their
-scan-in pads and left no scan net for the closing round to buffer, with
-setup +0.078 ns and hold +0.052 ns on the flow's extraction. Its sign-off,
-views and release runs have not been run, so the committed views, the
-table and the status above are release 1.0's, from commit 26520de.
+After release 1.0, main carries the changes of release 1.1, which is not
+yet signed off or released. Each scan chain runs out and back through its
+band from the east side, where the scan pads stand (run r21): the chain
+heads come from 22.9 to 9.4 mm (in sum) from their scan-in pads and the
+closing round buffers no scan net. Sign-off run r22 on r21's databases
+ended in the base as release 1.0 did (29 passed, open: electrical) but
+listed five core pins on one net at 1.02 ns against the 1.0 ns slew limit
+besides the bond-pad pins: the closing round had judged that net by its
+old wire. A limits stage after the closing round now repairs such nets on
+a fresh extraction and stops the flow on any core pin left over a limit.
+Run r23 rebuilt both databases with it from an empty build folder: no core
+pin over a limit, setup +0.078 ns and hold +0.052 ns at sign-off's
+extraction, and sign-off's electrical group lists the 16 bond-pad pins
+alone (its electrical, slack and clocks groups only, on commit 200fb00).
+The views under `views/` are r23's. The whole sign-off of r23's databases
+and the release runs have not been run, so the table below and the status
+above are release 1.0's, from commit 26520de.
 
 | Target | Specification | Measured |
 |---|---|---|
