@@ -65,7 +65,7 @@ a fresh extraction and stops the flow on any core pin left over a limit.
 Run r23 rebuilt both databases with it from an empty build folder: no core
 pin over a limit, setup +0.078 ns and hold +0.052 ns at sign-off's
 extraction, and sign-off's electrical group lists the 16 bond-pad pins
-alone (its electrical, slack and clocks groups only, on commit 200fb00).
+alone (its electrical, slack and clocks groups only, on commit 53ae292).
 The views under `views/` are r23's. The whole sign-off of r23's databases
 and the release runs have not been run, so the table below and the status
 above are release 1.0's, from commit 26520de.
