@@ -68,7 +68,7 @@ stage looked at the limits. The flow's own extraction gives the same five
 pins, and a few more between 0.9 and 1.0 ns, among them ``hold21145/X``,
 ``load_slew18410/A`` and ``wire18409/A`` at 0.91 ns.
 
-The issue is the flow's, not the scan order's, but the new order exposed
+The fault is the flow's, not the scan order's, but the new order exposed
 it; the release waits for the fix. The fix is the limits stage
 (``flow/limits.tcl``, run r23): after the closing round it extracts the
 closed layout, repairs the nets within 10% of a slew or capacitance limit,
