@@ -265,10 +265,12 @@ Release notes
 Release 1.1 (in preparation)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Not released: the whole sign-off of its databases and its release runs have
-not been run. The databases are run r23's; sign-off's electrical, slack and
-clocks groups on the base (r23) give the same verdict as release 1.0's,
-open on the bond-pad slew rows alone.
+Not released: the ECO's whole sign-off and its release run have not been
+run on its databases. The databases are run r23's. The base's whole
+sign-off (run r24) ends as release 1.0's did, ``SIGNOFF OPEN``, open on the
+bond-pad slew rows alone, and every own check passes and fails on its bad
+input. The base's ``--release`` run fails on the same bar as release
+1.0's, the bond-pad slew items alone (r24).
 
 Changes against release 1.0:
 

@@ -22,3 +22,4 @@ r20,26520de,release run of release 1.0: make signoff (views written; no stage re
 r21,60176db,scan chains ordered out and back from their pads; rerun from synthesis through the closing round and the ECO stage (no sign-off yet),8,65314,1.474,0.078,0.000,0.052,0,,8,r21_scan_order.rst
 r22,aba7cc6,make signoff on r21's build (base sign-off whole: open on electrical with five core pins on one net over the slew limit besides the bond-pad pins; ECO sign-off stopped),8,65314,1.474,0.078,0.000,0.052,0,0,8,r22_signoff.rst
 r23,53ae292,rebuilt from an empty build folder with the limits stage; through both GDS and the ECO stage (sign-off's electrical slack and clocks groups only),8,65314,1.474,0.078,0.000,0.052,0,,8,r23_limits.rst
+r24,3d959f7,make signoff on r23's build (base sign-off whole: open on the bond-pad slew rows alone; own checks and the ECO's spare and XOR checks pass; ECO sign-off stopped) then --release of the base,8,65314,1.474,0.078,0.000,0.052,0,0,8,r24_signoff.rst

@@ -64,11 +64,19 @@ old wire. A limits stage after the closing round now repairs such nets on
 a fresh extraction and stops the flow on any core pin left over a limit.
 Run r23 rebuilt both databases with it from an empty build folder: no core
 pin over a limit, setup +0.078 ns and hold +0.052 ns at sign-off's
-extraction, and sign-off's electrical group lists the 16 bond-pad pins
-alone (its electrical, slack and clocks groups only, on commit 53ae292).
-The views under `views/` are r23's. The whole sign-off of r23's databases
-and the release runs have not been run, so the table below and the status
-above are release 1.0's, from commit 26520de.
+extraction. The views under `views/` are r23's. Run r24 (commit 3d959f7,
+with its figures in `runs/signoff.csv` from commit 7a82e8b) ran the whole
+base sign-off of r23's databases within `make signoff`: `SIGNOFF OPEN
+guillemot (not signed off): 29 passed; open: electrical`, the verdict of
+release 1.0, with electrical open on the 16 bond-pad pins alone, DRC with
+fill, seal ring and the kit's extra rules and LVS passing, setup +0.078 ns
+at slow and hold +0.052 ns at fast; every own check passed and failed on its
+bad input, the ECO's spare and XOR checks among them. Its `--release` run
+ended as release 1.0's did, `SIGNOFF FAIL guillemot (not signed off): 30
+passed; failed: electrical`, on the bond-pad slew items alone.
+The ECO's whole sign-off and its release run have not been run on release
+1.1's databases, so release 1.1 is not released: the table below and the
+status above stay release 1.0's, from commit 26520de.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -133,7 +141,7 @@ the same count.
 | `make place` | floorplan, power grid, scan and placement, `build/guillemot/4_place.odb` and timing report |
 | `make final` | clock tree, global and detailed routing, the closing round, the limits stage, `build/guillemot/6_final.odb` and the hand-off views |
 | `make gds` | `build/guillemot/6_final.gds` with seal ring and fill |
-| `make signoff` | the hand-off views, the whole `signoff run` and every own check with its bad input (in run r19, 1 h 38 min of flow to both GDS and 2 h 45 min of sign-off and own checks at 8 threads; sign-off's DRC is its longest check), then the metal-only ECO, its sign-off and its XOR and spare-cell checks; the two sign-off runs go one after the other, since side by side they outgrew 48 GB (run r16); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the hand-off views, the whole `signoff run` and every own check with its bad input (in run r19, 1 h 38 min of flow to both GDS and 2 h 45 min of sign-off and own checks at 8 threads; in run r24, on a slower machine, the base sign-off alone took 2 h 53 min; sign-off's DRC is its longest check), then the metal-only ECO, its sign-off and its XOR and spare-cell checks; the two sign-off runs go one after the other, since side by side they outgrew 48 GB (run r16); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make eco` | the metal-only ECO (band B's gain step in Gray code) on the final database, `build/guillemot_eco/6_final.gds` |
 | `make views` | the hand-off views in `build/guillemot/views/` (`make views-eco` for the ECO), listed in the integration notes; `make signoff` writes both first |
 | `make views-commit` | copies the text views and checksums of both into `views/`, whose files sign-off's rebuilt check compares with the views just built |
