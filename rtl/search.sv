@@ -134,6 +134,8 @@ module search
     .stall         (stall),
     .patterns      (patterns),
     .slot_written  (slot_written),
+    .slot_done     (slot_done),
+    .slot_band     (slot_band),
     .set_ready     (set_ready),
     .set_band      (set_band),
     .set_slot      (set_slot),

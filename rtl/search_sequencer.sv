@@ -7,6 +7,8 @@ module search_sequencer
   input  logic             stall,
   input  logic [11:0]      patterns,
   input  logic [63:0]      slot_written,
+  input  logic             slot_done,
+  input  logic             slot_band,
   input  logic             set_ready,
   input  logic             set_band,
   input  logic [15:0]      set_slot,
@@ -32,6 +34,10 @@ module search_sequencer
   localparam int ROWS = 24;
   localparam logic [7:0] LAST_GROUP_START = 8'((N_GROUPS - 1) * N_LANES);
   localparam logic [4:0] FIRST_ROW_SLOT = 5'(32 - (ROWS - 1));
+  // The history keeps 32 slots, so slot t + 9 overwrites the oldest slot of
+  // the set of slot t. A set stops at the end of the pattern in which its
+  // band's slot t + 8 ends, a frame before the first write of slot t + 9.
+  localparam logic [3:0] LAST_SLOT_END = 4'(32 - ROWS);
 
   // current row
   logic        band;
@@ -42,6 +48,9 @@ module search_sequencer
   logic [4:0]  row;
   logic [4:0]  slot_index;
   logic [15:0] key;
+  logic [3:0]  slot_ends;
+  logic        expired;
+  logic        band_slot_end;
 
   logic        abandon;
   logic        advance;
@@ -57,7 +66,8 @@ module search_sequencer
   assign row_end = row == 5'(ROWS - 1);
   assign group_end = start == LAST_GROUP_START;
   assign pattern_end = pattern == pattern_final;
-  assign set_end = row_end && group_end && pattern_end;
+  assign expired = slot_ends == LAST_SLOT_END;
+  assign set_end = row_end && group_end && (pattern_end || expired);
   assign set_take = set_ready && (!active || (advance && set_end));
 
   always_comb begin
@@ -94,13 +104,26 @@ module search_sequencer
         row <= '0;
         if (!group_end) begin
           start <= start + 8'(N_LANES);
-        end else if (!pattern_end) begin
+        end else if (!pattern_end && !expired) begin
           start <= '0;
           pattern <= pattern + 11'd1;
         end else begin
           active <= 1'b0;
         end
       end
+    end
+  end
+
+  // slot ends of the set's band since the set's own
+  assign band_slot_end = slot_done && (slot_band == (set_take ? set_band : band));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_ends <= '0;
+    end else if (set_take) begin
+      slot_ends <= band_slot_end ? 4'd1 : 4'd0;
+    end else if (band_slot_end && !expired) begin
+      slot_ends <= slot_ends + 4'd1;
     end
   end
 

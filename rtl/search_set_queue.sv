@@ -17,6 +17,7 @@ module search_set_queue (
   logic [1:0]       enqueue;
   logic [1:0]       taken;
   logic [1:0]       staying;
+  logic [1:0]       removed;
   logic             older_band;
 
   assign ready = |queued;
@@ -28,10 +29,13 @@ module search_set_queue (
       enqueue[b] = slot_done && (slot_band == 1'(b)) && band_en[b];
       taken[b] = take && (head_band == 1'(b));
       staying[b] = queued[b] && !taken[b];
+      removed[b] = slot_done && (slot_band == 1'(b)) && !band_en[b];
     end
   end
 
-  // one waiting set per band, cleared by the band reset
+  // One waiting set per band, cleared by the band reset. Every slot end of
+  // a band replaces its waiting set, by a new one when the band is enabled
+  // and by none when it is not, so that no set waits past its next slot end.
   for (genvar b = 0; b < 2; b++) begin : band_entry
     logic full;
 
@@ -39,7 +43,7 @@ module search_set_queue (
       if (!band_rst_n[b]) begin
         full <= 1'b0;
       end else begin
-        full <= staying[b] || enqueue[b];
+        full <= (staying[b] && !removed[b]) || enqueue[b];
       end
     end
 
