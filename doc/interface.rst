@@ -589,7 +589,14 @@ hypothesis set is searched for that band: every pattern ``p`` below
 
 A set for one band waits while another set is searched. A queue holds at most
 one waiting set per band. A slot end that finds its band's set still queued
-replaces it, and the older set is never searched.
+replaces it, and the older set is never searched. A slot end of a band whose
+``BAND_EN`` bit is clear removes that band's queued set.
+
+Slot ``t + 9`` of a band is written where slot ``t - 23`` was, so a set of slot
+``t`` ends with the pattern that is being searched when the band's slot ``t +
+8`` ends, and the patterns after it are not searched: they give no hit and no
+count in ``EVENTS``. With one frame a slot, eight slots hold about 157 patterns
+at 8 lanes and 314 at 16.
 
 A hypothesis is a hit when ``E(p, s) >= THRESHOLD``, ``E(p, s) > E(p, s-1)``
 and ``E(p, s) >= E(p, s+1)``, where ``E(p, -1)`` and ``E(p, 256)`` count as
@@ -600,7 +607,7 @@ of ``P`` patterns takes ``P * ceil(256 / N_LANES) * 24`` cycles of reads, plus
 one cycle for each history write that falls inside it. The last sum of a set
 leaves the lanes at most seven cycles after its last read. ``SEARCH_CYCLES``
 counts every cycle from a set's first read to its last sum, inclusive.
-``SEARCH_HYPS`` adds 256 for each pattern of each set.
+``SEARCH_HYPS`` adds 256 for each pattern searched.
 
 Trackers
 ~~~~~~~~
