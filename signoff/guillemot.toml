@@ -46,6 +46,12 @@ sdc = ["constraints/shift.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+# power at the sustained workload: the window that the bench finds inside a
+# search set with eight trackers in use
+[power]
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
