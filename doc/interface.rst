@@ -118,8 +118,9 @@ While a band's reset bit (``CTRL.BAND_RST_A`` or ``CTRL.BAND_RST_B``) is set,
 or while ``CTRL.RUN`` is clear, the band's receiver accepts no sample. After
 the bit clears, every sample whose strobe comes at least 500 ns after the
 rising edge of ``spi_cs_n`` that ended the write is accepted. A sample within
-those 500 ns may be accepted too. The first accepted sample is sample 0 of
-frame 0.
+those 500 ns may be accepted too. If ``rf_x_clk`` is stopped at that write, a
+sample whose strobe comes on one of its first two rising edges is not
+accepted. The first accepted sample is sample 0 of frame 0.
 
 SPI port
 --------
@@ -209,8 +210,10 @@ chip reset.
      - ``STATUS``
      - RO
      - 0x00000001
-     - [0] FIFO empty, [1] search busy, [2] coefficient fill busy, [3] MBIST
-       done, [4] MBIST fail, [15:8] trackers in use as a bit mask
+     - [0] FIFO empty, [1] search busy (set while a hypothesis set is
+       searched or its hits are still being sent to the trackers), [2]
+       coefficient fill busy, [3] MBIST done, [4] MBIST fail, [15:8] trackers
+       in use as a bit mask
    * - 0x03
      - ``IRQ_STATUS``
      - W1C
@@ -264,7 +267,8 @@ chip reset.
      - ``COEF_FILL``
      - WO
      - n/a
-     - writes {[15:0], [15:0]} to all 512 coefficient words
+     - writes {[15:0], [15:0]} to all 512 coefficient words, ``COEF_ADDR``
+       is unchanged
    * - 0x0D
      - ``FIFO_DATA``
      - RO
@@ -279,7 +283,8 @@ chip reset.
      - ``PPS_STAMP``
      - RO
      - 0x00000000
-     - ``CYCLE_COUNT`` at the last rising edge of ``pps``
+     - ``CYCLE_COUNT`` when the stamp is loaded, two to three cycles after
+       the last rising edge of ``pps``
    * - 0x10
      - ``CYCLE_COUNT``
      - RO
@@ -316,8 +321,9 @@ chip reset.
      - ``EVENTS``
      - RO, write clears
      - 0x00000000
-     - [7:0] hits accepted, [15:8] hits dropped, [23:16] header CRC errors,
-       [31:24] packets dropped, each saturating at 255
+     - [7:0] hits accepted (a queued hit counts as accepted when it takes a
+       tracker), [15:8] hits dropped, [23:16] header CRC errors, [31:24]
+       packets dropped, each saturating at 255
    * - 0x17
      - ``BIN_SELECT``
      - RW
@@ -373,7 +379,9 @@ The test destroys the contents of every macro, the coefficients included. The
 host then clears ``START``, reloads the coefficients and sets ``RUN``. Writing
 ``START`` to 1 while it is already set does not restart the test. Clearing it
 during a test stops the test, leaves ``MBIST_STATUS`` at zero and keeps the
-datapath in reset until ``RUN`` is set.
+datapath in reset until ``RUN`` is set. Clearing ``START`` clears
+``MBIST_STATUS`` and ``STATUS`` bits 3 and 4, so the host reads the result
+first.
 
 The memory table order for ``MBIST_STATUS`` bits 16 to 28 is ``u_tap_a``,
 ``u_tap_b``, ``u_xform_a``, ``u_xform_b``, ``u_coef``, ``u_acc``,
@@ -418,8 +426,8 @@ words, where ``LEN`` is the payload length in bytes.
        replica reached the tracker
    * - 2 onwards
      - [31:0]
-     - payload bytes, byte ``4w`` in bits 7 to 0 of word ``2+w``, unused
-       bytes zero
+     - payload bytes, byte ``4w + i`` in bits ``8i + 7`` to ``8i`` of word
+       ``2 + w``, unused bytes zero
 
 A record is written whole or not at all. When the FIFO lacks room for a whole
 record, the record is dropped, ``EVENTS`` bits 31 to 24 count it and
@@ -431,9 +439,9 @@ Time stamps
 -----------
 
 ``CYCLE_COUNT`` counts core cycles from the release of the chip reset.
-``pps`` passes a two-stage synchronizer, and its rising edge loads
-``PPS_STAMP`` two to three cycles after the edge. A pulse must be high and
-low for at least three core cycles each.
+``pps`` passes a two-stage synchronizer. ``PPS_STAMP`` holds ``CYCLE_COUNT``
+when the stamp is loaded, two to three cycles after the rising edge of
+``pps``. A pulse must be high and low for at least three core cycles each.
 
 Uplink format
 -------------
@@ -486,9 +494,9 @@ product taken modulo 65,536::
 
 A plain product of ``x`` and a constant would make patterns ``p`` and
 ``p + 32`` copies of each other shifted by a fixed bin offset. With the hash,
-two different hypotheses share at most five of the 24 (slot, bin) pairs of a
-replica, also when the window is one slot early or late, so a packet lifts no
-other hypothesis above a quarter of its own sum.
+two different hypotheses share at most six of the 24 (slot, bin) pairs of a
+replica, and at most five when the window is one slot early or late, so a
+packet lifts no other hypothesis above a quarter of its own sum.
 
 Header
 ~~~~~~
@@ -569,10 +577,12 @@ The power of a bin is ``P = Xr^2 + Xi^2`` (32 bits unsigned). For each band
 and bin the accumulator holds ``A``: the first frame of a slot sets
 ``A = P >> 8`` and every later frame of the slot adds ``P >> 8``, modulo
 2^32, which cannot wrap within 255 frames. The first frame after a band's
-reset, or after ``RUN`` is set, starts a slot. At the end of the last frame of
-a slot the log energy ``L(A)`` is written to the history. ``L(0) = 0``, and
-otherwise ``L(A) = 8e + m``, where ``e`` is the position of the leading one of
-``A`` and ``m`` is the three bits below it (zeros below bit 0).
+reset, or after ``RUN`` is set, starts a slot. A frame ends the slot when its
+number within the slot (from 0) is at least ``SLOT_FRAMES - 1`` at the
+frame's first bin, with a ``SLOT_FRAMES`` of 0 acting as 1. At the end of
+that frame the log energy ``L(A)`` is written to the history. ``L(0) = 0``,
+and otherwise ``L(A) = 8e + m``, where ``e`` is the position of the leading
+one of ``A`` and ``m`` is the three bits below it (zeros below bit 0).
 
 Slots are numbered per band from 0 after the band's reset. The history keeps
 the last 32 slots of each band. A slot that has not been written since the
@@ -614,16 +624,25 @@ Trackers
 
 Eight trackers each follow one packet. A hit is dropped, and counted in
 ``EVENTS`` bits 15 to 8, when it matches a queued hit or a busy tracker: the
-same band and pattern, start bins that differ by at most one, and slots that
-differ by at most 53. It is also dropped when the hit queue (four hits) is
-full. A queued hit waits for a free tracker and is discarded as dropped if
-its second replica has started by then. A hit takes the lowest free tracker.
+same band and pattern, start bins that differ by at most one (as numbers, so
+255 and 0 differ by 255), and slots that differ by at most 53. It is also
+dropped when the hit queue (four hits) is full. A hit, queued or not, is
+dropped and counted when its second replica has started before it takes a
+tracker. A queued hit of slot ``t`` is discarded as soon as its second
+replica starts (the first bins of slot ``t+3`` reach the trackers). A hit
+takes the lowest free tracker. Hits that arrive after the band's ``BAND_EN``
+has been cleared are discarded without a count.
 
 A tracker sums each hop of the second replica over its frames, ``S_r = sum of
 X`` at the hop's bin, and decides ``h[r-1] = 1`` when
 ``Re(S_r * conj(S_(r-1))) < 0``, at full precision. When the CRC fails or
 ``LEN`` is 0 or above 12, the tracker is freed, ``EVENTS`` bits 23 to 16 count
-the error and ``IRQ_STATUS`` bit 4 is set.
+the error and ``IRQ_STATUS`` bit 4 is set. The free comes when the tracker's
+last header job ends, at most 540 cycles after the last bin of the header's
+last frame reaches the trackers. The second replica's own hit (same band,
+pattern and start bin, slot 26 later) finds the tracker either still busy,
+and is dropped as a duplicate, or free, and then takes a new tracker. The
+order of this free and the second replica's hit is free.
 
 For each payload fragment the tracker forms, for ``q`` of 1 to 12 in each of
 the two frames::
@@ -644,10 +663,11 @@ frame of slot ``3 + r`` after it, and the payload starts 28 slots after it. A
 tracker that receives the bins of a later slot while it still waits for one
 of these events is freed, with no record, no count in ``EVENTS`` and no
 interrupt. This is how a tracker ends that misses the last frame of a hop,
-which happens when ``SLOT_FRAMES`` is lowered during a slot: the energy stage
-decides at the first bin of a frame whether the frame ends the slot, while
-the tracker compares each bin's frame number with the current
-``SLOT_FRAMES``. In the payload the tracker no longer checks the slots.
+which can happen when ``SLOT_FRAMES`` changes during a slot. The energy stage
+ends the slot as given under energy and log energy, while the tracker takes
+as the hop's last frame the one whose number within the slot equals
+``SLOT_FRAMES - 1`` as its bins arrive, again with 0 acting as 1. In the
+payload the tracker no longer checks the slots.
 
 Decoder
 ~~~~~~~
@@ -665,6 +685,30 @@ is 0 wins. Each state keeps a 32-bit path register of decisions. From step 32
 on, each step outputs the oldest bit of state 0's path. After the last step
 (``8 LEN + 6``), the rest of state 0's path is output. The last six decoded
 bits are the tail and are dropped.
+
+Latency
+-------
+
+A frame ends at the pins on the rising edge of ``rf_x_clk`` that takes the
+last nibble of its last sample. The bounds below let a host tell a late result
+from a lost one. The record bound includes the decoder's wait for up to seven
+earlier packets, since it decodes one packet at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cycles, at most
+   * - End of a frame at the pins
+     - First bin of the frame at ``BIN_VALUE`` and at the trackers
+     - 6,186
+   * - End of a frame at the pins
+     - Last bin of the frame at ``BIN_VALUE`` and at the trackers
+     - 7,214
+   * - Last bin of a packet's last fragment at the trackers
+     - The packet's record in the FIFO
+     - 1,690
 
 Outcome where requests meet
 ---------------------------
@@ -688,8 +732,12 @@ Outcome where requests meet
      - Both take effect.
    * - Hit while all trackers are busy
      - Queued (four deep) or dropped and counted.
-   * - Slot end of both bands in one cycle
-     - Band A's set is queued first.
+   * - Slot ends of both bands close together
+     - Sets are queued in the order in which the slot ends reach the search,
+       and a set that replaces a queued one keeps that one's place. The order
+       is free when the frames that end the slots end at the pins within 12
+       cycles of each other. Otherwise the set of the band whose frame ended
+       first is queued first.
    * - History write during a search
      - The write takes one cycle from the search.
    * - ``START`` during traffic
