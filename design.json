@@ -91,6 +91,7 @@
       "+test=reset",
       "+test=fullscale",
       "+test=frames",
+      "+test=sets",
       "+test=memory_fault +stuck_memory=u_tap_a +stuck_bit=37"
     ]
   },

@@ -1,3 +1,4 @@
+import bisect
 import heapq
 import math
 
@@ -11,6 +12,12 @@ SAMPLE_CYCLES = 500.0 / CYCLE_NS
 TRACKERS = 8
 HIT_QUEUE = 4
 FIFO_WORDS = 256
+# a slot end writes 32 history words of eight bins, each taking one cycle from the search
+HISTORY_WORDS = 32
+# slot t + 9 is written where slot t - 23 was
+SET_SLOT_ENDS = 8
+REGISTER_CTRL = 0x01
+REGISTER_PATTERNS = 0x06
 
 
 def sat16(values):
@@ -180,15 +187,22 @@ def viterbi(soft, length):
     return [sum(bits[8 * j + m] << m for m in range(8)) for j in range(length)]
 
 
+def clamp_patterns(patterns):
+    return min(2048, max(1, patterns))
+
+
 class Settings:
+    # writes: (sample time, register, value) of PATTERNS and CTRL while traffic runs
+
     def __init__(self, slot_frames=1, patterns=1, threshold=4096, soft_shift=16,
-                 erase_thr=0, band_enable=(True, True)):
+                 erase_thr=0, band_enable=(True, True), writes=()):
         self.slot_frames = max(1, slot_frames)
-        self.patterns = min(2048, max(1, patterns))
+        self.patterns = clamp_patterns(patterns)
         self.threshold = threshold
         self.soft_shift = soft_shift
         self.erase_thr = erase_thr
         self.band_enable = band_enable
+        self.writes = list(writes)
 
 
 class Segment:
@@ -204,11 +218,13 @@ class Segment:
         self.slots = self.logs.shape[0]
         self.settings = settings
         self.hits = {}
-        if settings.band_enable[band]:
-            offsets = hop_offsets(settings.patterns)
-            for slot in range(self.slots):
-                self.hits[slot], _ = search_slot(self.logs, slot, offsets, settings.threshold)
         self.demodulated = {}
+
+    def search(self, slot, patterns):
+        key = (slot, patterns)
+        if key not in self.hits:
+            self.hits[key], _ = search_slot(self.logs, slot, hop_offsets(patterns), self.settings.threshold)
+        return self.hits[key]
 
     def frame_end(self, frame):
         return (self.start + FRAME_SAMPLES * (frame + 1)) * SAMPLE_CYCLES
@@ -258,17 +274,25 @@ class Segment:
 
 
 class Timing:
+    # write_delay: cycles from a write's sample time until the register takes it
+
     def __init__(self, bin_latency=(6000, 6000), lanes=12, read_cycles=300, decode_cycles=600,
-                 reset_late=False):
+                 reset_late=False, write_delay=200):
         self.bin_latency = bin_latency
         self.lanes = lanes
         self.read_cycles = read_cycles
         self.decode_cycles = decode_cycles
         self.reset_late = reset_late
+        self.write_delay = write_delay
 
     def __repr__(self):
         return (f"latency {self.bin_latency}, lanes {self.lanes}, decode {self.read_cycles}/"
-                f"{self.decode_cycles}, reset {'late' if self.reset_late else 'early'}")
+                f"{self.decode_cycles}, reset {'late' if self.reset_late else 'early'}, "
+                f"writes {self.write_delay}")
+
+    def with_lanes(self, lanes):
+        return Timing(self.bin_latency, lanes, self.read_cycles, self.decode_cycles, self.reset_late,
+                      self.write_delay)
 
 
 class Traffic:
@@ -286,6 +310,9 @@ class Traffic:
         self.order = 0
         self.sets_waiting = []
         self.search_busy = False
+        self.patterns = settings.patterns
+        self.band_enable = list(settings.band_enable)
+        self.history_writes = []
         self.hit_queue = []
         self.trackers = [None] * TRACKERS
         self.decoder_queue = []
@@ -295,7 +322,8 @@ class Traffic:
         self.events = {"accepted": 0, "dropped": 0, "crc": 0, "packets_dropped": 0}
         self.most_busy = 0
         self.reset_masks = []
-        self.sets_searched = 0
+        self.sets = []
+        self.hypotheses = 0
         self.log = []
 
     def push(self, time, kind, *args):
@@ -305,20 +333,48 @@ class Traffic:
     def bins_time(self, segment, frame):
         return segment.frame_end(frame) + self.timing.bin_latency[segment.band]
 
+    def slot_time(self, segment, slot):
+        last = (slot + 1) * self.settings.slot_frames - 1
+        return self.bins_time(segment, last) + self.BIN_STREAM
+
+    def cut_time(self, segment):
+        # the first reset of the segment's band after it started
+        times = [time for band, time in self.resets if band == segment.band and segment.start * SAMPLE_CYCLES < time]
+        return min(times) if times else math.inf
+
     def run(self):
         for segment in self.segments:
-            if not self.settings.band_enable[segment.band]:
-                continue
-            frames_per_slot = self.settings.slot_frames
             for slot in range(segment.slots):
-                last = (slot + 1) * frames_per_slot - 1
-                self.push(self.bins_time(segment, last) + self.BIN_STREAM, "slot", segment, slot)
+                time = self.slot_time(segment, slot)
+                self.push(time, "slot", segment, slot)
+                if time < self.cut_time(segment):
+                    self.history_writes.append(time)
+        self.history_writes.sort()
         for band, time in self.resets:
             self.push(time, "reset", band)
+        for sample_time, register, value in self.settings.writes:
+            self.push(sample_time * SAMPLE_CYCLES + self.timing.write_delay, "write", register, value)
         while self.queue:
             time, _, kind, args = heapq.heappop(self.queue)
             getattr(self, "on_" + kind)(time, *args)
         return self
+
+    def on_write(self, time, register, value):
+        if register == REGISTER_PATTERNS:
+            self.patterns = clamp_patterns(value)
+            return
+        if register != REGISTER_CTRL or value & 0x19 != 0x01:
+            raise ValueError(f"write of 0x{value:08X} to register 0x{register:02X} is not modelled in traffic")
+        enable = [bool(value & 0x2), bool(value & 0x4)]
+        for band in (0, 1):
+            if self.band_enable[band] and not enable[band]:
+                for number, tracker in enumerate(self.trackers):
+                    if tracker is not None and tracker["segment"].band == band:
+                        self.trackers[number] = None
+                self.hit_queue = [hit for hit in self.hit_queue if hit["segment"].band != band]
+                self.log.append((time, f"band {'AB'[band]} disabled"))
+        self.band_enable = enable
+        self.allocate(time)
 
     def on_reset(self, time, band):
         for segment in self.segments:
@@ -343,21 +399,61 @@ class Traffic:
     def on_slot(self, time, segment, slot):
         if not self.active(segment, time):
             return
-        self.sets_waiting = [entry for entry in self.sets_waiting if entry[0].band != segment.band]
-        self.sets_waiting.append((segment, slot))
-        self.start_set(time)
+        band = segment.band
+        self.sets_waiting = [entry for entry in self.sets_waiting if entry[0].band != band]
+        if self.band_enable[band]:
+            self.sets_waiting.append((segment, slot))
+            self.start_set(time)
+        else:
+            self.log.append((time, f"band {'AB'[band]} slot {slot} ends disabled, no set waits"))
+
+    def writes_between(self, first, last):
+        return bisect.bisect_right(self.history_writes, last) - bisect.bisect_right(self.history_writes, first)
+
+    def read_time(self, start, reads):
+        # when a set that began at start has issued its given number of reads
+        time = start + reads
+        index = bisect.bisect_right(self.history_writes, start)
+        while index < len(self.history_writes) and self.history_writes[index] <= time:
+            time += HISTORY_WORDS
+            index += 1
+        return time
+
+    def reads_done(self, start, time):
+        return time - start - HISTORY_WORDS * self.writes_between(start, time)
 
     def start_set(self, time):
         if self.search_busy or not self.sets_waiting:
             return
         segment, slot = self.sets_waiting.pop(0)
         self.search_busy = True
-        self.sets_searched += 1
         groups = math.ceil(BINS / self.timing.lanes)
-        for pattern, start, _ in segment.hits[slot]:
-            offset = 24 * (pattern * groups + start // self.timing.lanes + 1) + 7
-            self.push(time + offset, "hit", segment, slot, pattern, start)
-        self.push(time + 24 * groups * self.settings.patterns + 8, "set_end")
+        pattern_reads = HOPS * groups
+        patterns = self.patterns
+        searched = patterns
+        into = None
+
+        # the pattern in progress when the band's slot t + 8 ends is the last one searched
+        last_end = self.slot_time(segment, slot + SET_SLOT_ENDS)
+        if slot + SET_SLOT_ENDS < segment.slots and last_end < self.cut_time(segment):
+            done = self.reads_done(time, last_end)
+            if done < patterns * pattern_reads:
+                searched = int(done // pattern_reads) + 1
+                into = done - (searched - 1) * pattern_reads
+
+        for pattern, start, _ in segment.search(slot, patterns):
+            if pattern < searched:
+                reads = HOPS * (pattern * groups + start // self.timing.lanes + 1)
+                self.push(self.read_time(time, reads) + 7, "hit", segment, slot, pattern, start)
+        end = self.read_time(time, searched * pattern_reads) + 8
+        self.sets.append({"band": segment.band, "slot": slot, "patterns": patterns, "searched": searched,
+                          "queued": self.slot_time(segment, slot), "start": time, "end": end, "into": into,
+                          "pattern_reads": pattern_reads})
+        self.hypotheses += 256 * searched
+        if searched < patterns:
+            self.log.append((time, f"set of {'AB'[segment.band]} slot {slot} ends after {searched} of "
+                                   f"{patterns} patterns"))
+        self.push(end, "set_end")
 
     def on_set_end(self, time):
         self.search_busy = False

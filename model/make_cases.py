@@ -8,15 +8,14 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from guillemot_model import (FIFO_WORDS, Segment, Settings, Timing, coef_words, rectangular_prototype,
-                             run_traffic, SAMPLE_CYCLES)
-from uplink import FRAME_SAMPLES, Packet, synthesize
+from guillemot_model import (BINS, FIFO_WORDS, HISTORY_WORDS, REGISTER_CTRL, REGISTER_PATTERNS, Segment,
+                             Settings, Timing, coef_words, rectangular_prototype, run_traffic, SAMPLE_CYCLES)
+from uplink import FRAME_SAMPLES, HOPS, Packet, hop_offset, synthesize
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIR = os.path.join(ROOT, "tests", "cases")
 
 FORMAT_ID = 0x47460001
-CTRL_RUN = 0x7
 NO_HITS = 8191
 AMPLITUDE = 2000.0
 
@@ -36,30 +35,36 @@ ERASED_GUARD = 4
 
 # The bench runs band B's radio clock 0.2% fast in the workload, which moves that band by up to
 # 2,300 cycles over the case, so two variants put the bands 4,500 cycles apart.
+# A register write that a case makes while traffic runs takes effect 200 to 3,000 cycles after its
+# time. The bench starts it at that time, and the frame takes about 2 us.
 TIMINGS = [
-    Timing((6000, 6000), 12, 300, 600, False),
-    Timing((3000, 7500), 12, 300, 600, True),
-    Timing((7500, 3000), 12, 1500, 2500, False),
-    Timing((3000, 4500), 8, 150, 300, True),
-    Timing((9000, 7500), 16, 1500, 2500, False),
-    Timing((4500, 3000), 12, 1500, 2500, True),
-    Timing((7500, 9000), 8, 300, 600, True),
-    Timing((6000, 6000), 16, 150, 300, False),
+    Timing((6000, 6000), 12, 300, 600, False, 200),
+    Timing((3000, 7500), 12, 300, 600, True, 3000),
+    Timing((7500, 3000), 12, 1500, 2500, False, 200),
+    Timing((3000, 4500), 8, 150, 300, True, 3000),
+    Timing((9000, 7500), 16, 1500, 2500, False, 3000),
+    Timing((4500, 3000), 12, 1500, 2500, True, 200),
+    Timing((7500, 9000), 8, 300, 600, True, 3000),
+    Timing((6000, 6000), 16, 150, 300, False, 200),
 ]
 
 
 class Stream:
-    def __init__(self, start, frames, packets=(), noise=150.0, continuous=()):
+    def __init__(self, start, frames, packets=(), noise=150.0, continuous=(), bursts=()):
         self.start = start
         self.frames = frames
         self.packets = list(packets)
         self.noise = noise
         self.continuous = list(continuous)
+        self.bursts = list(bursts)
 
 
 class Case:
+    # lane_table: SEARCH_HYPS and SEARCH_CYCLES are given for each lane count, as ranges
+
     def __init__(self, name, summary, settings, streams, action=0, coef=None, fifo_policy=0,
-                 bin_checks=(), log_checks=(), expect_records=None, trackers=None):
+                 bin_checks=(), log_checks=(), expect_records=None, trackers=None, lane_table=False,
+                 outcome=None):
         self.name = name
         self.summary = summary
         self.settings = settings
@@ -71,6 +76,8 @@ class Case:
         self.log_checks = list(log_checks)
         self.expect_records = expect_records
         self.trackers = trackers
+        self.lane_table = lane_table
+        self.outcome = outcome
 
 
 def random_payload(rng, length):
@@ -292,7 +299,72 @@ def mbist_traffic(rng):
                 packet_settings(7), streams, action=3)
 
 
-CASES = [workload, full_scale, frames_aligned, fifo_full, mbist_traffic, long_slots]
+# A set of slot 23 that outlives eight slots would search LONG_SET_LATE after slot 34 is written, with
+# 8 lanes, and find the hops that slots 32 to 34 put in the places of slots 0 to 2.
+LONG_SET_PATTERNS = 420
+LONG_SET_THRESHOLD = 3300
+LONG_SET_AMPLITUDE = 8000.0
+LONG_SET_FRAMES = 37
+LONG_SET_LATE = 219
+
+
+def replica(pattern, start, first_slot, hops):
+    return [(first_slot + hop, (start + hop_offset(pattern, hop)) % BINS, LONG_SET_AMPLITUDE) for hop in hops]
+
+
+def long_set_outcome(built):
+    # the sequence that the case describes, in every timing variant
+    for timing in TIMINGS:
+        for lanes in LANE_COUNTS:
+            sets = [entry for run in built.run(timing.with_lanes(lanes)) for entry in run.sets]
+            long = [entry for entry in sets if entry["band"] == 0 and entry["slot"] == 23]
+            if [entry["patterns"] for entry in sets if entry["band"] == 0 and entry["slot"] < 23] != [1] * 23:
+                return "a set before slot 23 has more than one pattern"
+            if len(long) != 1 or long[0]["patterns"] != LONG_SET_PATTERNS:
+                return "the set of slot 23 is not the first long one"
+            if any(entry["patterns"] != 1 for entry in sets if entry["slot"] > 23):
+                return "a set after slot 23 has more than one pattern"
+            if long[0]["searched"] == LONG_SET_PATTERNS:
+                return f"the set of slot 23 searches every pattern with {lanes} lanes"
+            if lanes == 8 and long[0]["searched"] > LONG_SET_LATE:
+                return f"the set of slot 23 reaches pattern {LONG_SET_LATE} with 8 lanes"
+            if any(entry["band"] == 1 for entry in sets):
+                return "a set of band B is searched"
+    return None
+
+
+def long_set(rng):
+    writes = [(24 * FRAME_SAMPLES - 44, REGISTER_PATTERNS, LONG_SET_PATTERNS),
+              (26 * FRAME_SAMPLES + 44, REGISTER_PATTERNS, 1),
+              (26 * FRAME_SAMPLES + 144, REGISTER_CTRL, 0x7),
+              (28 * FRAME_SAMPLES + 72, REGISTER_CTRL, 0x3)]
+    settings = Settings(slot_frames=1, patterns=1, threshold=LONG_SET_THRESHOLD, soft_shift=16,
+                        band_enable=(True, False), writes=writes)
+    band_a = replica(0, 40, 0, range(HOPS)) + replica(LONG_SET_LATE, 168, 0, range(3, HOPS))
+    band_a += replica(LONG_SET_LATE, 168, 32, range(3))
+    band_b = replica(0, 100, 3, range(HOPS))
+    streams = {0: [Stream(0, LONG_SET_FRAMES, noise=0.0, bursts=band_a)],
+               1: [Stream(FRAME_SAMPLES // 2, LONG_SET_FRAMES, noise=0.0, bursts=band_b)]}
+    return Case("long_set",
+                "Slots of one frame, without noise, with band A enabled and band B disabled. PATTERNS is "
+                f"written from 1 to {LONG_SET_PATTERNS} between the set of band A's slot 22 and the end of "
+                "slot 23, so the set of slot 23 is the first long one, and back to 1 while it is searched. "
+                "That set must end with the pattern in progress when slot 31 ends. Band A carries a "
+                "replica of pattern 0 at start bin 40 in slots 0 to 23, which hits once in that set. It "
+                f"also carries hops 3 to 23 of pattern {LONG_SET_LATE} at start bin 168 in slots 3 to 23 "
+                "and hops 0 to 2 in slots 32 to 34, so that pattern hits only when it is searched after "
+                "slot 34 is written, over the places of slots 0 to 2. Band B runs half a frame behind "
+                "with a replica of pattern 0 at start bin 100 in its slots 3 to 26. BAND_EN_B is set while "
+                "the long set runs and cleared between the ends of band B's slots 26 and 27, and the end "
+                "of slot 27 must remove the waiting set of slot 26 unsearched. Every tone is 8,000 on the raster, "
+                "which gives a log energy of 143, so 24 hops sum to 3,432 and 23 to 3,289 against a "
+                f"THRESHOLD of {LONG_SET_THRESHOLD}. The hit on pattern 0 is the only one, and its tracker "
+                "stays busy to the end of the case. SEARCH_HYPS and SEARCH_CYCLES are checked against "
+                "hyps.hex for the lane count that ID reports.",
+                settings, streams, trackers=1, lane_table=True, outcome=long_set_outcome)
+
+
+CASES = [workload, full_scale, frames_aligned, fifo_full, mbist_traffic, long_slots, long_set]
 
 
 # model runs
@@ -309,7 +381,7 @@ class Built:
             for index, stream in enumerate(case.streams[band]):
                 seed = sum(map(ord, case.name)) * 10 + band * 2 + index
                 words = synthesize(stream.frames, stream.packets, case.settings.slot_frames, stream.noise,
-                                   seed, stream.continuous)
+                                   seed, stream.continuous, stream.bursts)
                 files.append(words)
                 self.segments[band].append(Segment(band, stream.start, words, offset, coef, case.settings))
                 offset += words.size
@@ -352,10 +424,14 @@ def compare_runs(built):
         tracker_known += [all(t[i] == trackers[0][i] for t in trackers) for i in range(len(trackers[0]))]
 
     # a memory test cuts a set short, so its case leaves SEARCH_HYPS unchecked
-    sets = [sum(run.sets_searched for run in outcome) for outcome in outcomes]
+    hypotheses = [sum(run.hypotheses for run in outcome) for outcome in outcomes]
     built.hypotheses_check = (0, 0)
-    if built.case.action != 3 and all(count == sets[0] for count in sets):
-        built.hypotheses_check = (256 * built.case.settings.patterns * sets[0], 1)
+    built.lane_table = []
+    if built.case.lane_table:
+        built.hypotheses_check = (0, 2)
+        built.lane_table = lane_table(built, reference, problems)
+    elif built.case.action != 3 and all(count == hypotheses[0] for count in hypotheses):
+        built.hypotheses_check = (hypotheses[0], 1)
 
     masks = [[mask for run in outcome for mask in run.reset_masks] for outcome in outcomes]
     built.reset_check = (0, 0)
@@ -369,6 +445,47 @@ def compare_runs(built):
         if any(((w >> 8 * byte) & 0xFF) != ((words[0] >> 8 * byte) & 0xFF) for w in words):
             events_mask &= ~(0xFF << 8 * byte)
     return reference, tracker_known, events_mask, problems
+
+
+# The model places set starts and slot ends to within a few cycles and puts a slot end's history
+# writes at its end, while the chip spreads them over the bin stream before it.
+SET_MARGIN = 64
+LANE_COUNTS = range(8, 17)
+
+
+def set_bounds(run, entry):
+    # least and most patterns and cycles of one set
+    searched = entry["searched"]
+    low = high = searched
+    if entry["into"] is not None:
+        if entry["into"] < SET_MARGIN:
+            low -= 1
+        if entry["pattern_reads"] - entry["into"] < SET_MARGIN and searched < entry["patterns"]:
+            high += 1
+    start, end, stream = entry["start"], entry["end"], run.BIN_STREAM
+    later = [time for time in run.history_writes if time > entry["queued"]]
+    sure = [time for time in later if time - stream - SET_MARGIN > start and time + SET_MARGIN < end]
+    near = [time for time in later if time - stream - SET_MARGIN <= end and time + SET_MARGIN > start]
+    reads = entry["pattern_reads"]
+    return (low, high, low * reads + HISTORY_WORDS * len(sure), high * reads + HISTORY_WORDS * len(near) + 7)
+
+
+def lane_table(built, reference, problems):
+    # for N_LANES 8 to 16: least and most SEARCH_HYPS and SEARCH_CYCLES over every timing variant
+    keys = [record.key() for run in reference for record in run.records]
+    table = []
+    for lanes in LANE_COUNTS:
+        bounds = []
+        for timing in TIMINGS:
+            runs = built.run(timing.with_lanes(lanes))
+            if (combined_events(runs) != combined_events(reference)
+                    or [record.key() for run in runs for record in run.records] != keys):
+                problems.append(f"events or records depend on timing with {lanes} lanes")
+            sets = [set_bounds(run, entry) for run in runs for entry in run.sets]
+            bounds.append([sum(values) for values in zip(*sets)])
+        table.append((256 * min(b[0] for b in bounds), 256 * max(b[1] for b in bounds),
+                      min(b[2] for b in bounds), max(b[3] for b in bounds)))
+    return table
 
 
 def transmitted(built):
@@ -453,7 +570,7 @@ def clean(built, runs, report, extra, problems):
         if packet.frame_offset:
             # both slots that the packet straddles must hit, so that one hit is dropped
             hits = [any(pattern == packet.pattern and abs(start - packet.start) <= 1
-                        for pattern, start, _ in entry["segment"].hits.get(slot, []))
+                        for pattern, start, _ in entry["segment"].search(slot, built.case.settings.patterns))
                     for slot in (packet.slot + 23, packet.slot + 24)]
             if not all(hits):
                 return False
@@ -467,6 +584,7 @@ def clean(built, runs, report, extra, problems):
             return False
     if built.case.trackers is not None and max(run.most_busy for run in runs) != built.case.trackers:
         return False
+
     if built.case.action in (1, 2) and not built.reset_check[0] & 0xFF:
         return False
     if built.case.fifo_policy == 1:
@@ -546,12 +664,13 @@ def write_case(built, runs, tracker_known, events_mask, report):
             timing_words += [stream.start, stream.frames * FRAME_SAMPLES] if stream else [0, 0]
 
     events_word = combined_events(runs)
+    control = 1 | (case.settings.band_enable[0] << 1) | (case.settings.band_enable[1] << 2)
     params = [FORMAT_ID, case.settings.slot_frames, case.settings.patterns, case.settings.threshold,
-              case.settings.soft_shift, case.settings.erase_thr, CTRL_RUN, 0 if case.coef is None else 1,
+              case.settings.soft_shift, case.settings.erase_thr, control, 0 if case.coef is None else 1,
               case.action] + timing_words + [case.fifo_policy, len(records), len(record_words),
                                              len(case.bin_checks), len(case.log_checks), events_word,
                                              events_mask, max(run.most_busy for run in runs)]
-    params += list(built.reset_check) + list(built.hypotheses_check)
+    params += list(built.reset_check) + list(built.hypotheses_check) + [len(case.settings.writes)]
     params += [0] * (32 - len(params))
 
     files = {"params.hex": params, "rx_a.hex": built.words[0], "rx_b.hex": built.words[1],
@@ -559,6 +678,10 @@ def write_case(built, runs, tracker_known, events_mask, report):
              "bins.hex": bin_words, "logs.hex": log_words}
     if case.coef is not None:
         files["coef.hex"] = coef_words(built.coef)
+    if case.settings.writes:
+        files["writes.hex"] = [word for write in case.settings.writes for word in write]
+    if built.lane_table:
+        files["hyps.hex"] = [word for row in built.lane_table for word in row]
     for name in os.listdir(folder):
         if name.endswith(".hex") and name not in files:
             os.remove(os.path.join(folder, name))
@@ -596,6 +719,18 @@ def describe(built, runs, report, records, events_mask):
         else:
             line += ", no record (FIFO full)."
         lines.append(line)
+    names = {REGISTER_CTRL: "CTRL", REGISTER_PATTERNS: "PATTERNS"}
+    for time, register, value in settings.writes:
+        lines.append(f"At sample time {time} the bench writes {names[register]} = {value}.")
+    for lanes, row in zip(LANE_COUNTS, built.lane_table):
+        hypotheses = f"{row[0]}" if row[0] == row[1] else f"{row[0]} to {row[1]}"
+        lines.append(f"With {lanes} lanes SEARCH_HYPS reads {hypotheses} and SEARCH_CYCLES {row[2]} to {row[3]}.")
+    if built.lane_table:
+        lines.append(f"SEARCH_HYPS is exact where the set's eighth slot end falls at least {SET_MARGIN} cycles from "
+                     "a pattern boundary, and may be one pattern off otherwise, because the model places set "
+                     "starts and slot ends to within a few cycles. SEARCH_CYCLES is the reads and history writes "
+                     "of every set plus up to 7 cycles a set for the last sum, and a slot end whose writes the "
+                     f"model places within {SET_MARGIN} cycles of a set's first or last cycle may count or not.")
     events = {name: sum(run.events[name] for run in runs) for name in runs[0].events}
     lines.append(f"EVENTS: {events['accepted']} hits accepted, {events['dropped']} dropped, "
                  f"{events['crc']} header CRC errors, {events['packets_dropped']} packets dropped"
@@ -616,6 +751,9 @@ def build(case_function, attempts=40):
         case = case_function(rng)
         built = Built(case)
         runs, tracker_known, events_mask, problems = compare_runs(built)
+        failure = case.outcome(built) if case.outcome is not None else None
+        if failure:
+            raise RuntimeError(f"{case.name}: {failure}")
         report, extra = self_check(built, runs)
         if clean(built, runs, report, extra, problems):
             return built, runs, tracker_known, events_mask, report, attempt

@@ -163,16 +163,19 @@ class Packet:
         return result
 
 
-def synthesize(frames, packets, slot_frames, noise, seed, continuous=()):
+def synthesize(frames, packets, slot_frames, noise, seed, continuous=(), bursts=()):
+    # bursts: (frame, bin, complex amplitude) of single-frame tones on the raster
     spectra = {}
-    for packet in packets:
-        for frame, bin_index, value in packet.tones(slot_frames):
-            if frame < 0 or frame >= frames:
-                continue
-            key = (frame, packet.bin_offset)
-            if key not in spectra:
-                spectra[key] = np.zeros(FRAME_SAMPLES, dtype=complex)
-            spectra[key][bin_index] += value
+    tones = [(frame, bin_index, value, packet.bin_offset) for packet in packets
+             for frame, bin_index, value in packet.tones(slot_frames)]
+    tones += [(frame, bin_index, value, 0.0) for frame, bin_index, value in bursts]
+    for frame, bin_index, value, bin_offset in tones:
+        if frame < 0 or frame >= frames:
+            continue
+        key = (frame, bin_offset)
+        if key not in spectra:
+            spectra[key] = np.zeros(FRAME_SAMPLES, dtype=complex)
+        spectra[key][bin_index] += value
 
     signal = np.zeros(frames * FRAME_SAMPLES, dtype=complex)
     time = np.arange(signal.size)

@@ -267,6 +267,9 @@ module guillemot_tb;
   logic [31:0] case_stamps [1024];
   logic [31:0] case_bins [768];
   logic [31:0] case_logs [768];
+  logic [31:0] case_writes [96];
+  logic [31:0] case_hyps [36];
+  int write_next = 0;
   string case_dir = "";
 
   task automatic load_case(input string name);
@@ -292,7 +295,13 @@ module guillemot_tb;
       $readmemh({case_dir, "/bins.hex"}, case_bins);
     if (params[21] > 0)
       $readmemh({case_dir, "/logs.hex"}, case_logs);
+    check(params[29] <= 32, "case has more register writes than the bench holds");
+    if (params[29] > 0)
+      $readmemh({case_dir, "/writes.hex"}, case_writes);
+    if (params[28] == 32'd2)
+      $readmemh({case_dir, "/hyps.hex"}, case_hyps);
     plan_checks();
+    write_next = 0;
   endtask
 
   task automatic load_coefficients();
@@ -651,10 +660,34 @@ module guillemot_tb;
     endcase
   endtask
 
-  // the next poll, or earlier when a check is due
+  // Register writes of the case while traffic runs. The model lets each take effect 200 to 3,000
+  // core cycles after its time, so the bench must finish it within that.
+  localparam real WRITE_LATE_CYCLES = 3000.0;
+
+  function automatic real write_due();
+    if (write_next >= int'(params[29]))
+      return 1.0e18;
+    return time_zero + SAMPLE_NS * real'(case_writes[3 * write_next]);
+  endfunction
+
+  task automatic service_writes();
+    real due;
+    while (write_next < int'(params[29]) && $realtime >= write_due()) begin
+      due = write_due();
+      write(case_writes[3 * write_next + 1][6:0], case_writes[3 * write_next + 2]);
+      if (spi.edge39_time + 100.0 > due + WRITE_LATE_CYCLES * clk_period)
+        fail($sformatf("case write %0d to 0x%02h took effect %0.1f us after its time", write_next,
+                       case_writes[3 * write_next + 1], (spi.edge39_time + 100.0 - due) / 1000.0));
+      write_next++;
+    end
+  endtask
+
+  // the next poll, or earlier when a check or a write is due
   task automatic wait_for_poll();
     real pause;
     pause = check_due() - $realtime;
+    if (write_due() - $realtime < pause)
+      pause = write_due() - $realtime;
     if (pause > poll_pause)
       pause = poll_pause;
     if (pause > 0.0)
@@ -815,6 +848,7 @@ module guillemot_tb;
           end
         end
       end
+      service_writes();
       service_checks();
       if (params[17] != 32'd1)
         drain_fifo();
@@ -842,8 +876,11 @@ module guillemot_tb;
     end
     read(EVENTS, word);
     check_word(word, params[22], params[23], "EVENTS after traffic");
-    if (params[28][0])
+    check(write_next == int'(params[29]), $sformatf("%0d of %0d case writes were made", write_next, params[29]));
+    if (params[28] == 32'd1)
       expect_read(SEARCH_HYPS, params[27], 32'hFFFF_FFFF, "SEARCH_HYPS after traffic");
+    else if (params[28] == 32'd2)
+      check_search_counts();
     check_interrupts();
     finish_checks();
     if (params[17] == 32'd0)
@@ -852,6 +889,24 @@ module guillemot_tb;
       fifo_checks();
     $display("case %s: %0d FIFO words, %0d trackers in use at most (model %0d), events 0x%08h",
              name, fifo_count, most_trackers, params[24], word);
+  endtask
+
+  // SEARCH_HYPS and SEARCH_CYCLES within the case's bounds for the lane count
+  task automatic check_search_counts();
+    logic [31:0] hypotheses;
+    logic [31:0] search_cycles;
+    int row;
+    row = 4 * (lanes - 8);
+    read(SEARCH_HYPS, hypotheses);
+    read(SEARCH_CYCLES, search_cycles);
+    $display("SEARCH_HYPS %0d (%0d patterns), SEARCH_CYCLES %0d, %0d lanes", hypotheses, hypotheses / 256,
+             search_cycles, lanes);
+    if (hypotheses < case_hyps[row] || hypotheses > case_hyps[row + 1])
+      fail($sformatf("SEARCH_HYPS after traffic reads %0d (%0d patterns), expected %0d to %0d with %0d lanes",
+                     hypotheses, hypotheses / 256, case_hyps[row], case_hyps[row + 1], lanes));
+    if (search_cycles < case_hyps[row + 2] || search_cycles > case_hyps[row + 3])
+      fail($sformatf("SEARCH_CYCLES after traffic reads %0d, expected %0d to %0d with %0d lanes",
+                     search_cycles, case_hyps[row + 2], case_hyps[row + 3], lanes));
   endtask
 
   // Each interrupt bit is set where the case has events of its kind. The memory test
@@ -1584,6 +1639,13 @@ module guillemot_tb;
           $sformatf("at most %0d trackers were seen in use, the model has %0d", most_trackers, params[24]));
   endtask
 
+  // A set that outlives eight slots of its band, and a waiting set of a band that is disabled.
+  task automatic run_sets();
+    play_case("long_set");
+    check(most_trackers == int'(params[24]),
+          $sformatf("at most %0d trackers were seen in use, the model has %0d", most_trackers, params[24]));
+  endtask
+
   // A full FIFO needs about 65 records and 50 ms of traffic, so this run stays out of
   // the main list.
   task automatic run_fifo();
@@ -1691,6 +1753,7 @@ module guillemot_tb;
       "fullscale": run_fullscale();
       "frames": run_frames();
       "slots": run_slots();
+      "sets": run_sets();
       "fifo": run_fifo();
       "memory_fault": run_memory_fault();
       default: fail({"unknown run ", test_name});
