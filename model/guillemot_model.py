@@ -400,11 +400,16 @@ class Traffic:
         if not self.active(segment, time):
             return
         band = segment.band
-        self.sets_waiting = [entry for entry in self.sets_waiting if entry[0].band != band]
-        if self.band_enable[band]:
+        places = [index for index, entry in enumerate(self.sets_waiting) if entry[0].band == band]
+        if self.band_enable[band] and places:
+            # a replaced set keeps its place in the queue
+            self.sets_waiting[places[0]] = (segment, slot)
+            self.start_set(time)
+        elif self.band_enable[band]:
             self.sets_waiting.append((segment, slot))
             self.start_set(time)
         else:
+            self.sets_waiting = [entry for entry in self.sets_waiting if entry[0].band != band]
             self.log.append((time, f"band {'AB'[band]} slot {slot} ends disabled, no set waits"))
 
     def writes_between(self, first, last):
