@@ -47,11 +47,42 @@ proc core_misses {report label} {
   flush $report
   return $misses
 }
-core_misses $report closed
+set closed_misses [core_misses $report closed]
 
 record_state
 remove_fillers
 global_route -start_incremental
+
+# repair_design judges a net by its own estimate, which sees no detour of
+# the routed wire (in run r25 two nets of 0.17 and 0.23 pF stayed at 1.10 ns).
+# The driver of each net over a limit on the extraction gets one buffer
+# beside its pin, which then drives the routed load.
+set core [$block getCoreArea]
+set buffered {}
+foreach miss $closed_misses {
+  set pin [lindex $miss 0]
+  set sta_net [get_nets -of_objects [get_pins $pin]]
+  set net [sta::sta_to_db_net $sta_net]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [$net isSpecial] || [llength [$net getBTerms]] > 0 || [$net getName] in $buffered} {
+    continue
+  }
+  lappend buffered [$net getName]
+  lassign [$driver getAvgXY] - x y
+  set x [expr {min(max($x, [$core xMin] + [dbu 5]), [$core xMax] - [dbu 5])}]
+  set y [expr {min(max($y, [$core yMin] + [dbu 5]), [$core yMax] - [dbu 5])}]
+  set count [llength $buffered]
+  insert_buffer -net [get_full_name $sta_net] -buffer_cell sg13g2_buf_4 -location [list [um $x] [um $y]] \
+    -buffer_name limits_buf_$count -net_name limits_net_$count
+  puts $report "buffered [$net getName] at [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+}
+puts $report "nets buffered at their driver: [llength $buffered]"
+
 repair_design -slew_margin 10 -cap_margin 10
 summary $report repaired
 
