@@ -364,7 +364,42 @@ def long_set(rng):
                 settings, streams, trackers=1, lane_table=True, outcome=long_set_outcome)
 
 
-CASES = [workload, full_scale, frames_aligned, fifo_full, mbist_traffic, long_slots, long_set]
+# Band B alone, so that a set is cut by its own band's slot ends and by no others. The set of slot 0
+# is cut when slot 8 ends, and the two that follow search one pattern each.
+LONG_SET_B_FRAMES = 10
+
+
+def long_set_b_outcome(built):
+    for timing in TIMINGS:
+        for lanes in LANE_COUNTS:
+            sets = [entry for run in built.run(timing.with_lanes(lanes)) for entry in run.sets]
+            if any(entry["band"] == 0 for entry in sets):
+                return "a set of band A is searched"
+            if sets[0]["slot"] != 0 or sets[0]["patterns"] != LONG_SET_PATTERNS:
+                return "the first set is not the long one of slot 0"
+            if sets[0]["searched"] == LONG_SET_PATTERNS:
+                return f"the set of slot 0 searches every pattern with {lanes} lanes"
+            if any(entry["patterns"] != 1 for entry in sets[1:]):
+                return "a set after slot 0 has more than one pattern"
+    return None
+
+
+def long_set_b(rng):
+    writes = [(3 * FRAME_SAMPLES, REGISTER_PATTERNS, 1)]
+    settings = Settings(slot_frames=1, patterns=LONG_SET_PATTERNS, threshold=LONG_SET_THRESHOLD, soft_shift=16,
+                        band_enable=(False, True), writes=writes)
+    streams = {0: [], 1: [Stream(0, LONG_SET_B_FRAMES, noise=0.0)]}
+    return Case("long_set_b",
+                f"Slots of one frame on band B alone, with samples of zero. Band A is disabled and sends no "
+                f"frames, so it has no slot ends. PATTERNS is {LONG_SET_PATTERNS} for the set of band B's "
+                "slot 0 and written to 1 while it is searched. That set must end with the pattern in "
+                "progress when band B's slot 8 ends, and the sets that follow search one pattern each. "
+                "SEARCH_HYPS and SEARCH_CYCLES are checked against hyps.hex for the lane count that ID "
+                "reports. The sets run follows long_set with this case after a chip reset.",
+                settings, streams, lane_table=True, outcome=long_set_b_outcome)
+
+
+CASES = [workload, full_scale, frames_aligned, fifo_full, mbist_traffic, long_slots, long_set, long_set_b]
 
 
 # model runs

@@ -1640,10 +1640,17 @@ module guillemot_tb;
   endtask
 
   // A set that outlives eight slots of its band, and a waiting set of a band that is disabled.
+  // The second case has band B alone, so only its own slot ends can cut its set.
   task automatic run_sets();
     play_case("long_set");
     check(most_trackers == int'(params[24]),
           $sformatf("at most %0d trackers were seen in use, the model has %0d", most_trackers, params[24]));
+
+    // band B alone, from reset
+    chip_reset(1.0);
+    #(50.0);
+    read_id();
+    play_case("long_set_b");
   endtask
 
   // A full FIFO needs about 65 records and 50 ms of traffic, so this run stays out of
