@@ -2,19 +2,19 @@ name,figure,value
 guillemot,bench_hypotheses_per_kcycle,332.3
 guillemot,bench_power_window_end_ns,6.67692e+06
 guillemot,bench_power_window_start_ns,6.63766e+06
-guillemot,cell_area_um2,1.47409e+06
+guillemot,cell_area_um2,1.47513e+06
 guillemot,core_area_um2,4.87314e+06
 guillemot,die_area_um2,8.96404e+06
-guillemot,excepted_endpoints,1100
+guillemot,excepted_endpoints,1096
 guillemot,exceptions,20
-guillemot,hold_slack_ns,0.052116
+guillemot,hold_slack_ns,0.026506
 guillemot,max_delays_ns,36.948
 guillemot,period_ns,8.474
-guillemot,power_mw,95.6616
-guillemot,setup_slack_ns,0.078354
-guillemot,synth_cells,65314
-guillemot,timed_endpoints,82422
-guillemot,wire_length_um,5.06012e+06
+guillemot,power_mw,107.291
+guillemot,setup_slack_ns,0.043682
+guillemot,synth_cells,65169
+guillemot,timed_endpoints,82459
+guillemot,wire_length_um,5.1083e+06
 guillemot_eco,bench_hypotheses_per_kcycle,332.3
 guillemot_eco,bench_power_window_end_ns,6.67692e+06
 guillemot_eco,bench_power_window_start_ns,6.63766e+06
