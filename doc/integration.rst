@@ -166,7 +166,8 @@ by hand. Sign-off's ``rebuilt`` check compares each committed text view with
 the one just built, in both configurations. The GDS, netlists and parasitics
 stay build outputs because of their size, and ``SHA256SUMS`` in each folder
 gives their checksums. The views of release 1.0 come from the databases of
-run r19. Both sets carry the same file names.
+run r19, and those committed now from the databases of run r25. Both sets
+carry the same file names.
 
 .. list-table::
    :header-rows: 1
@@ -265,40 +266,60 @@ Release notes
 Release 1.1 (in preparation)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Not released: the ECO's whole sign-off and its release run have not been
-run on its databases. The databases are run r23's. The base's whole
-sign-off (run r24) ends as release 1.0's did, ``SIGNOFF OPEN``, open on the
-bond-pad slew rows alone, and every own check passes and fails on its bad
-input. The base's ``--release`` run fails on the same bar as release
-1.0's, the bond-pad slew items alone (r24).
+Not released: no release run has been made on its databases. The databases
+are run r25's, rebuilt from synthesis with the search window fix below.
+The base's whole sign-off (run r25) ends as release 1.0's did, ``SIGNOFF
+OPEN``, open on the bond-pad slew rows alone, and every own check passes
+and fails on its bad input. The ECO's whole sign-off has not yet been
+recorded on r25's databases.
 
 Changes against release 1.0:
 
+- Search window (RTL). A hypothesis set of slot ``t`` ends with the pattern
+  in progress when its band's slot ``t + 8`` ends, since slot ``t + 9`` is
+  written where slot ``t - 23`` was, and a slot end of a band whose
+  ``BAND_EN`` bit is clear removes that band's queued set. Release 1.0 read
+  the history by ring place alone, so a set longer than eight slots (above
+  about 157 patterns at 8 lanes with one frame a slot) summed later slots in
+  its last patterns. The interface manual, section Search, gives the rules
+  and the counts of a cut set; the bench case ``long_set`` (run ``sets``)
+  covers them. The layout was run again from synthesis (run r25).
+- Interface manual. Fifteen statements corrected or added: the hop-pattern
+  overlap (at most six shared pairs), a band reset with a stopped radio
+  clock, when a hit is dropped or counted as accepted, a slot's end when
+  ``SLOT_FRAMES`` changes, the order of the two bands' sets, ``MBIST_STATUS``
+  after ``START`` is cleared, the payload byte order, ``PPS_STAMP``,
+  ``COEF_FILL``, ``STATUS`` bit 1, the free of a tracker after a header
+  error, and a new section on latency bounds.
+- Power at the sustained workload. Sign-off's power, IR drop and the
+  current-density check now take the bench's window inside a search set
+  with eight trackers in use, in place of the whole workload run.
 - Scan chain order. Each chain runs out and back through its band from the
   east side, where all 16 scan pads stand, and each band goes to the chain
-  whose pads its ends reach with the least wire. Chain heads stand 338 to
-  2,053 um from their scan-in pads (sum 9.4 mm; release 1.0: 1,197 to
-  3,669 um, sum 22.9 mm) and tails 243 to 1,162 um from their scan-out pads
-  (r23's database, ``make scan-ends``); the closing round buffers no scan
-  net (release 1.0: three, with 22 repeaters). Six lockup latches, one at
-  each change of clock inside a chain (release 1.0: three). Shift setup is
-  15.79 ns at slow (release 1.0: 17.31 ns) and ``scan_clk`` skew at its
-  port 1.195 ns against 1.2 ns (release 1.0: 1.161 ns).
+  whose pads its ends reach with the least wire. Chain heads stand 318 to
+  2,083 um from their scan-in pads (sum 9.6 mm; release 1.0: 1,197 to
+  3,669 um, sum 22.9 mm) and tails 115 to 2,108 um from their scan-out pads
+  (r25's database, ``make scan-ends``). Five lockup latches, one at each
+  change of clock inside a chain (release 1.0: three).
 - Limits stage. After the closing round the flow extracts the closed layout,
-  repairs the nets within 10% of a slew or capacitance limit, routes the
-  changed nets, extracts again and stops on any core pin over a limit. In
-  r23 it sized up one flop whose net the closing round had left at 1.02 ns
-  and routed ten nets again.
-- Views: Liberty at three corners and the scan chain map are r23's; LEF,
-  SDC and the spare-cell map are as in release 1.0.
+  gives the driver of each net over a slew or capacitance limit one buffer
+  beside its pin, repairs the nets within 10% of a limit, routes the changed
+  nets, extracts again and stops on any core pin over a limit. In r25 two
+  nets that the router had detoured (0.17 and 0.23 pF of wire, 1.10 ns at
+  slow) were buffered.
+- Views: LEF and SDC as in release 1.0; Liberty at three corners, the scan
+  chain map and the spare-cell map are r25's.
 
 Known limitations: those of release 1.0, with the scan chain ends of
-limitation 2 as above (scan_in0 to scan_in4 and scan_out7 have no flop
-within 300 um, and the heads of chains 1, 2, 4, 5, 6 and 7 stand over
-1 mm from their pads), and one more: the limits stage legalizes a resized
-cell with every other cell locked, and in r23 moved the flop that it sized
-144 um from its place, which the stage's second extraction judges but does
-not prevent.
+limitation 2 as above, and these:
+
+- The limits stage buffered each of its two nets twice, two
+  ``sg13g2_buf_4`` in series beside the driver, because it keyed the nets
+  it had done by name and the driver's net is renamed by the first buffer.
+  The worst paths through the two drivers had 2.0 and 2.8 ns of setup slack
+  before the buffers (r25's closed layout).
+- The tail of chain 3 stands 2,108 um from its scan-out pad (r23's layout:
+  at most 1,162 um).
 
 Release 1.0
 ~~~~~~~~~~~

@@ -11,99 +11,79 @@ standard cells.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the base layout of run r23 (release 1.1's scan order and
-limits stage; not yet signed off).
+The picture is the base layout of run r25.
 
-## Status: release 1.0
+## Status: release 1.1 in preparation
 
-Release 1.0 is commit 26520de: the base design and its metal-only ECO as
-run r19 built them (both databases from an empty build folder, the base
-equal to r15's byte for byte), with the hand-off views committed under
-`views/`. Its release run, r20, ran `make THREADS=8 signoff
-SIGNOFF_FLAGS=--record` and `signoff run --release` for both configurations
-on that commit, and reused every stage of r19. Each figure below names the
-run that measured it; the release notes are a section of the integration
-notes.
+Release 1.0 is commit 26520de (release run r20). Main carries release 1.1,
+which is not released: no `--release` run has been made on its databases.
 
-The design is **not signed off**. Both configurations end `SIGNOFF OPEN`
-(`SIGNOFF OPEN guillemot (not signed off): 29 passed; open: electrical` and
-`SIGNOFF OPEN guillemot_eco (not signed off): 30 passed; open: electrical`),
-and `--release` fails on the same one bar in each (`SIGNOFF FAIL guillemot
-(not signed off): 30 passed; failed: electrical`, and 31 passed for the
-ECO), for one reason alone: the slew at the 16 bond-pad pins of the output
-nets, 2.81 ns at the slow corner into the board's 10 pF against the
-constraints' 1.0 ns. That row is a sign-off limitation, not a design miss.
-No output pad of the kit reaches 1.0 ns into 10 pF (the strongest,
-`sg13g2_IOPadOut30mA`, rises in 1.74 ns into 6 pF at slow); sign-off holds a
-pad's outside pin, listed under `[[timing.macro_pin]]`, to the pad's own
-tables, but refuses the bond-pad pin of the same net there and has no entry
-for a port. The row stays in `signoff/pending` with a reason that starts
-with `tool:`, and the layout check's board-side item stands in for it (see
-Sign-off).
+Release 1.1 changes the RTL once after the freeze, for a hypothesis set that
+outlives eight slots: the sequencer read the history by ring place alone, so
+such a set summed later slots in its last patterns. A set of slot `t` now
+ends with the pattern in progress when its band's slot `t + 8` ends (the
+interface manual, section Search). Run r25 rebuilt both databases from
+synthesis with that fix, from an empty build folder at `THREADS=8`, on the
+flow of commit b2cccd2; the views under `views/` are r25's (commit c48364a).
+Sign-off now judges power, IR drop and current density in the bench's
+sustained-workload window, inside a search set with eight trackers in use.
 
-Closed in release 1.0: timing at every corner in every mode, DRC with fill
-and seal ring and LVS on both GDS, every other sign-off check in both
-configurations, the committed views (rebuilt check 9 of 9 in each), and
-every own check with its bad input. Open, each a known limitation in the
-release notes: mutant 4 (a Viterbi path register bit), which the main bench
-alone misses and the extra bench catches; the bond-pad slew rows above; the
-scan chain heads, 1.2 to 3.7 mm from their scan-in pads (release 1.1 orders
-the chains from their pads); one rtl compare point that rests on 20,000
-random cycles and not on a proof; utilization 54.2% against 53%, the nearest
-step of the core grid.
+The base's whole sign-off on r25's databases ran on commit c48364a:
+`SIGNOFF OPEN guillemot (not signed off): 29 passed; open: electrical`,
+the verdict of release 1.0, with electrical open on the 16 bond-pad pins
+alone. DRC (fill, seal ring and the kit's extra rules) and LVS pass, every
+register of the final netlist is proved equal to the RTL, setup is met by
++0.044 ns at slow and hold by +0.027 ns at fast, and every own check passes
+and fails on its bad input. The mutant check left one new survivor in the
+control set, mutant 109 (the search sequencer counting band A's slot ends
+for a band B set); the bench case `long_set_b`, added after that run,
+catches it, and the base's mutant check has not yet been run again with it.
 
-After release 1.0, main carries the changes of release 1.1, which is not
-yet signed off or released. Each scan chain runs out and back through its
-band from the east side, where the scan pads stand (run r21): the chain
-heads come from 22.9 to 9.4 mm (in sum) from their scan-in pads and the
-closing round buffers no scan net. Sign-off run r22 on r21's databases
-ended in the base as release 1.0 did (29 passed, open: electrical) but
-listed five core pins on one net at 1.02 ns against the 1.0 ns slew limit
-besides the bond-pad pins: the closing round had judged that net by its
-old wire. A limits stage after the closing round now repairs such nets on
-a fresh extraction and stops the flow on any core pin left over a limit.
-Run r23 rebuilt both databases with it from an empty build folder: no core
-pin over a limit, setup +0.078 ns and hold +0.052 ns at sign-off's
-extraction. The views under `views/` are r23's. Run r24 (commit 3d959f7,
-with its figures in `runs/signoff.csv` from commit 7a82e8b) ran the whole
-base sign-off of r23's databases within `make signoff`: `SIGNOFF OPEN
-guillemot (not signed off): 29 passed; open: electrical`, the verdict of
-release 1.0, with electrical open on the 16 bond-pad pins alone, DRC with
-fill, seal ring and the kit's extra rules and LVS passing, setup +0.078 ns
-at slow and hold +0.052 ns at fast; every own check passed and failed on its
-bad input, the ECO's spare and XOR checks among them. Its `--release` run
-ended as release 1.0's did, `SIGNOFF FAIL guillemot (not signed off): 30
-passed; failed: electrical`, on the bond-pad slew items alone.
-The ECO's whole sign-off and its release run have not been run on release
-1.1's databases, so release 1.1 is not released: the table below and the
-status above stay release 1.0's, from commit 26520de.
+The metal-only ECO on r25's base (band B's gain step in Gray code, on
+spares `spare_g068_xnor2_0` and `spare_g068_inv_0`) passes its spare and
+XOR checks; its whole sign-off on r25's databases has not yet been
+recorded, so the ECO rows of `runs/signoff.csv` are still release 1.0's.
+
+Closed for release 1.1 on r25's base: timing at every corner in every mode,
+DRC and LVS, every sign-off check but electrical, the committed views and
+every own check with its bad input. Open: the ECO's sign-off, the bond-pad
+slew rows (a sign-off limitation, see Sign-off), mutant 4 (caught only by
+the extra bench), mutant 109 until the mutant check runs with
+`long_set_b`, the utilization of 54.2% against 53%, and the release run
+itself. The table below gives r25's figures of the base unless it names
+another run; the run's record is `runs/r25_search_window.rst`.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock | 8.474 ns (118 MHz) at the slow corner with 5% OCV, hold at every corner | met in func, shift and bist at every corner on sign-off's extraction, both configurations: setup +0.058 ns at slow, hold +0.050 ns at fast (r20) |
-| Size | about 32,000 instances planned; 64,000 ceiling | 65,314 cells after synthesis at 8 lanes, size check passes (r20); planned size corrected in run r01 |
-| Search throughput | at least 278 hypotheses per 1,000 cycles | 332.3 (bench `workload`, r20; also on the final netlists of base and ECO, n02) |
-| Utilization | 53% of the free core area, routed cells | 54.2% (1.475 of 2.722 mm2, r20's layout check); the next core step gives 51.6% and a die over the area bound (release notes) |
-| Outline | die area at most 8,964,036 um2 | die 2,994 um square, core 2,207.52 um square; goals check passes (r20, both configurations) |
-| Pads | 64, 16 a side, 6 VDD and 6 VSS core pads | as specified (layout check, r20) |
-| Scan | eight balanced chains, shift at 25 MHz | shift simulation passes on the final netlist (r20: 1,289 or 1,290 flops a chain, 3 lockup latches); chain heads 1.2 to 3.7 mm from their scan-in pads, where the nearest flop stands within 0.33 mm (r19's database, `make scan-ends`) |
-| Four-state reset | no control output unknown after reset | passes on the final netlist (r20) |
-| Spare cells | about 2% of instances, every row within 200 um | 1,862 cells in 133 groups (1.98%), 165.3 um at most, no group over 50 um (layout check, r20) |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | capacitance and fanout pass; slew over the limit only on the 16 bond-pad pins of the outputs, 2.81 ns at slow, a sign-off limitation (r20, base and ECO) |
-| Clock slew | 150 ps at typical | clocks check passes (r20, both configurations) |
-| rtl, equivalence, crossings | every register proved | equiv, crossings and rtl pass in both configurations (r20); one compare point of 34,261 (34,258 in the ECO), a multiplier bit, rests on 20,000 random cycles |
-| Antenna, routing | clean, Metal2 to Metal5 | antenna and routing pass in both configurations (r20) |
-| DRC, LVS, fill, seal ring | clean | DRC passes with fill and seal ring, no waiver, on both GDS (r20, 3 of 3 each); LVS passes on both (r20, 25 of 25 each) |
-| Bench, coverage | every run passes on RTL and netlists; 90% of lines and branches | bench and gatesim pass in both configurations (r20); 98.5% of lines and 97.2% of branches by the main bench (r20); every main-bench run passes on both final netlists (n02, 12 of 12 each) |
-| Mutants | 85% of the draw, 70% of the control set | 90.0% and 100% by the main bench alone in both configurations (r20); survivors 4, 9 and 15 of 30, of which the extra bench's `slots` run catches 4 |
-| Power grid | IR drop and current density within limits | IR drop 0.47% on VDD, 0.55% on VSS against 1.6% (r20); current density 36.4% of the DC limit at worst (r20) |
-| Closing round | well under an hour, no router violation or antenna fault | 16.4 minutes, one router call, no violation or antenna fault (r19; 44.2 minutes on the slower machine of r17) |
-| Own checks | each passes, and fails on its bad input | layout, scan shift, four-state, current density, spare cells and ECO XOR pass, and each and the GDS check fail on their bad inputs (r20) |
-| Metal-only ECO | XOR on metal only, spare-cell check | 2 spares of group g044 used, 1,860 left (r19); spare and XOR checks pass and fail on their bad inputs (r20) |
-| Hand-off views | GDS, netlists, SPEF, SDC, LEF, Liberty, spare map, for base and ECO | text views and checksums committed under `views/`, rebuilt check 9 of 9 in each configuration (r20); bench and memory BIST pass on both final netlists (n02) |
+| Core clock | 8.474 ns (118 MHz) at the slow corner with 5% OCV, hold at every corner | met in func, shift and bist at every corner on sign-off's extraction: setup +0.044 ns at slow, hold +0.027 ns at fast (shift mode) and +0.048 ns in func (r25) |
+| Size | about 32,000 instances planned; 64,000 ceiling | 65,169 cells after synthesis at 8 lanes, size check passes (r25); planned size corrected in run r01 |
+| Search throughput | at least 278 hypotheses per 1,000 cycles | 332.3 (bench `workload`, r25) |
+| Utilization | 53% of the free core area, routed cells | 54.2% (1.475 of 2.722 mm2, r25's layout check); the next core step gives 51.6% and a die over the area bound (release notes) |
+| Outline | die area at most 8,964,036 um2 | die 2,994 um square, core 2,207.52 um square; goals check passes (r25) |
+| Pads | 64, 16 a side, 6 VDD and 6 VSS core pads | as specified (layout check, r25) |
+| Scan | eight balanced chains, shift at 25 MHz | shift simulation passes on the final netlist (r25: 1,290 or 1,291 flops a chain, 5 lockup latches); chain heads 318 to 2,083 um and tails 115 to 2,108 um from their scan pads (`make scan-ends`, r25); `scan_clk` skew at its port 0.936 ns against 1.2 ns |
+| Four-state reset | no control output unknown after reset | passes on the final netlist (r25) |
+| Spare cells | about 2% of instances, every row within 200 um | 1,862 cells in 133 groups (1.98%), 165.3 um at most, no group over 50 um (layout check, r25) |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | capacitance and fanout pass; slew over the limit only on the 16 bond-pad pins of the outputs, 2.81 ns at slow, a sign-off limitation (r25) |
+| Clock slew | 150 ps at typical | 135.9 ps, clocks check passes (r25) |
+| rtl, equivalence, crossings | every register proved | equiv, crossings and rtl pass (r25): 10,421 of 10,421 registers and 8 of 8 outputs proved |
+| Antenna, routing | clean, Metal2 to Metal5 | antenna and routing pass (r25), 0 router violations |
+| DRC, LVS, fill, seal ring | clean | DRC passes with fill, seal ring and the kit's extra rules, no waiver (r25, 3 of 3, 5,446 s); LVS passes (r25, 25 of 25) |
+| Bench, coverage | every run passes on RTL and netlists; 90% of lines and branches | bench 13 of 13 and gatesim 14 of 14 (RTL, synthesized and final netlists) pass (r25); 98.5% of lines and 97.3% of branches (r25) |
+| Mutants | 85% of the draw, 70% of the control set | 90.0% and 95.0% by the main bench alone (r25); survivors 9 and 15 of the draw and 109 of the control set, which the later case `long_set_b` catches (a single-mutant run) |
+| Power | sustained workload, both bands, all lanes, eight packets | 107.3 mW in the bench's window inside a search set with eight trackers in use (39.3 us, r25); the whole workload run gave 95.7 mW on r23's database (r24) |
+| Power grid | IR drop within 1.6% and current density within 70% of the DC limits, at the sustained workload | IR drop 0.52% on VDD and 0.55% on VSS; current density 26.3% of the DC limit at worst, VDD Metal1 (r25) |
+| Closing round | well under an hour, no router violation or antenna fault | 30.8 minutes, one router call, no violation or antenna fault (r25) |
+| Own checks | each passes, and fails on its bad input | layout, scan shift, four-state, current density, spare cells and ECO XOR pass, and each and the GDS check fail on their bad inputs (r25) |
+| Metal-only ECO | XOR on metal only, spare-cell check | 2 spares of group g068 used, 1,860 left (r25); spare and XOR checks pass and fail on their bad inputs (r25) |
+| Hand-off views | GDS, netlists, SPEF, SDC, LEF, Liberty, spare map, for base and ECO | text views and checksums of r25's databases committed under `views/` (commit c48364a), rebuilt check 9 of 9 in the base (r25) |
 
-The RTL is frozen as it stands, and later logic changes are metal-only ECOs
-with the RTL change as a patch. The outline is frozen with it: a core of
+The RTL was frozen at release 1.0, and a logic change after it is made as a
+metal-only ECO with the RTL change as a patch, as the band B gain change
+is. The search window fix of release 1.1 is the one exception: a metal-only
+change of the sequencer and set queue was not attempted, and the layout was
+run again from synthesis on the frozen outline, with the gain change again
+applied as the metal-only ECO on top. The outline is frozen: a core of
 2,207.52 um square in a die of 2,994 um square (8.96 mm2), sized for 53%
 utilization at a routed cell area of 1.45 times the synthesized one (the
 growth of run r08). The notes of `runs/` keep the status history and the
@@ -141,7 +121,7 @@ the same count.
 | `make place` | floorplan, power grid, scan and placement, `build/guillemot/4_place.odb` and timing report |
 | `make final` | clock tree, global and detailed routing, the closing round, the limits stage, `build/guillemot/6_final.odb` and the hand-off views |
 | `make gds` | `build/guillemot/6_final.gds` with seal ring and fill |
-| `make signoff` | the hand-off views, the whole `signoff run` and every own check with its bad input (in run r19, 1 h 38 min of flow to both GDS and 2 h 45 min of sign-off and own checks at 8 threads; in run r24, on a slower machine, the base sign-off alone took 2 h 53 min; sign-off's DRC is its longest check), then the metal-only ECO, its sign-off and its XOR and spare-cell checks; the two sign-off runs go one after the other, since side by side they outgrew 48 GB (run r16); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the hand-off views, the whole `signoff run` and every own check with its bad input (in run r19, 1 h 38 min of flow to both GDS and 2 h 45 min of sign-off and own checks at 8 threads; in run r24, on a slower machine, the base sign-off alone took 2 h 53 min; in run r25, 3 h 31 min of flow from an empty folder to both GDS, a limits stage run twice included, and 1 h 32 min of base sign-off; sign-off's DRC is its longest check), then the metal-only ECO, its sign-off and its XOR and spare-cell checks; the two sign-off runs go one after the other, since side by side they outgrew 48 GB (run r16); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make eco` | the metal-only ECO (band B's gain step in Gray code) on the final database, `build/guillemot_eco/6_final.gds` |
 | `make views` | the hand-off views in `build/guillemot/views/` (`make views-eco` for the ECO), listed in the integration notes; `make signoff` writes both first |
 | `make views-commit` | copies the text views and checksums of both into `views/`, whose files sign-off's rebuilt check compares with the views just built |
