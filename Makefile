@@ -204,7 +204,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-layout check-layout-bad check-scan check-four-state check-sim-bad check-current \
   check-current-bad check-gds-bad
 # the metal-only ECO on the base layout, its own checks and its sign-off
-ECO_CHECKS := signoff-eco check-spares check-spares-bad check-eco-xor check-eco-xor-bad
+ECO_CHECKS := signoff-eco check-current-eco check-spares check-spares-bad check-eco-xor check-eco-xor-bad
 # The views are written first: sign-off's rebuilt check compares them with
 # the committed ones under views/.
 signoff: $(BUILD_DIR)/6_final.gds $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v views views-eco

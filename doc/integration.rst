@@ -270,8 +270,8 @@ Not released: no release run has been made on its databases. The databases
 are run r25's, rebuilt from synthesis with the search window fix below.
 The base's whole sign-off (run r25) ends as release 1.0's did, ``SIGNOFF
 OPEN``, open on the bond-pad slew rows alone, and every own check passes
-and fails on its bad input. The ECO's whole sign-off has not yet been
-recorded on r25's databases.
+and fails on its bad input. The ECO's whole sign-off (r25) ends the same
+way, ``SIGNOFF OPEN`` on the bond-pad slew rows alone.
 
 Changes against release 1.0:
 

@@ -10,7 +10,7 @@ ECO_SIGNOFF_ONLY ?=
 PYTHON_EXE ?= /opt/eda/bin/python3
 KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-.PHONY: eco eco-src eco-synth check-eco-xor check-eco-xor-bad check-spares check-spares-bad signoff-eco
+.PHONY: eco eco-src eco-synth check-current-eco check-eco-xor check-eco-xor-bad check-spares check-spares-bad signoff-eco
 
 eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v
 eco-src: $(ECO_DIR)/design.json
@@ -84,6 +84,11 @@ check-spares-bad: $(ECO_DIR)/6_final.odb $(BUILD_DIR)/6_final.odb | $(ECO_LOGS)
 	else \
 	  grep -q '^spares: FAIL' $(ECO_LOGS)/check_spares_bad.log && echo "check-spares-bad: failed as expected"; \
 	fi
+
+# grid current density from the ECO sign-off's IR results
+check-current-eco:
+	python3 checks/current_density.py --db $(ECO_DIR)/6_final.odb $(ECO_SIGNOFF_OUT)/ir/VDD.current.csv \
+	  $(ECO_SIGNOFF_OUT)/ir/VSS.current.csv 2>&1 | tee $(ECO_LOGS)/check_current.log
 
 # Sign-off of the ECO variant; ECO_SIGNOFF_ONLY=frozen,equiv,... narrows it.
 ECO_SIGNOFF = signoff run signoff/guillemot_eco.toml -D eco_dir=$(ECO_DIR) -D base_dir=$(BUILD_DIR) \

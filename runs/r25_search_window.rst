@@ -46,8 +46,9 @@ mutant built by hand from the sign-off's mutant bench it fails::
    BENCH FAIL SEARCH_HYPS after traffic reads 49152 (192 patterns), expected 40704 to 40960 with 8 lanes
    BENCH FAIL SEARCH_CYCLES after traffic reads 148659, expected 122368 to 123157 with 8 lanes
 
-and it passes without it (160 patterns). The sign-off's own mutant check
-has not been run again with the case.
+and it passes without it (160 patterns). The base's mutant check has not
+been run again with the case. The ECO's sign-off below ran with it and
+caught the same mutant (numbered 110 there) by run ``sets``.
 
 Flow
 ----
@@ -154,6 +155,29 @@ Shift setup at slow is 13.365 ns on the output path to ``fe_en_a`` and
 against 1.2 ns (r24: 1.195 ns). The worst func setup path ends in the
 search sequencer's ``slot_index``.
 
+ECO sign-off
+------------
+
+``make THREADS=8 signoff-eco SIGNOFF_FLAGS=--record`` on the same build,
+with the bench of commit d92e07d (``long_set_b`` included), 07:00 to
+08:16::
+
+   PASS  lock 1 of 1, rebuilt 9 of 9, design 14 of 14, size 2 of 2,
+         structure 7 of 7, frozen 10 of 10, bench 13 of 13, equiv 6 of 6,
+         crossings 16 of 16, coverage 3 of 3, gatesim 14 of 14, slack 63 of 63,
+         power 6 of 6, ir 2 of 2, mutants 2 of 2, rtl 7 of 7, lvs 25 of 25
+   OPEN  electrical   19 of 28 items passed
+   PASS  drc          3 of 3 items passed, 4504 s
+   SIGNOFF OPEN guillemot_eco (not signed off): 30 passed; open: electrical; not applicable: levels, faults, record
+
+Electrical lists the same 16 bond-pad pins alone. Setup +0.044 ns at slow,
+hold +0.026 ns at fast (shift; func +0.048 ns); shift setup at slow
+12.858 ns. Mutants: 90.0% of the draw and 100% of the control set by the
+main bench. rtl passes with one of 34,270 compare points
+(``u_chan_a.u_multiplier.lower[23]``) on 20,000 random cycles, which the
+base proved. The current-density check on the ECO's IR results passes
+(26.3% at worst, VDD Metal1).
+
 Power at the sustained workload
 -------------------------------
 
@@ -170,7 +194,7 @@ annotated on 100% of 297,068 pins.
      - window (r25)
    * - power at typical
      - 95.66 mW
-     - 107.29 mW (clock 38.2, macros 9.4, leakage 0.09)
+     - 107.29 mW (clock 38.2, macros 9.4, leakage 0.09), the ECO the same
    * - IR drop, VDD and VSS, against 1.6%
      - 0.55% at worst
      - 0.52% and 0.55%

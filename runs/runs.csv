@@ -23,4 +23,4 @@ r21,60176db,scan chains ordered out and back from their pads; rerun from synthes
 r22,aba7cc6,make signoff on r21's build (base sign-off whole: open on electrical with five core pins on one net over the slew limit besides the bond-pad pins; ECO sign-off stopped),8,65314,1.474,0.078,0.000,0.052,0,0,8,r22_signoff.rst
 r23,53ae292,rebuilt from an empty build folder with the limits stage; through both GDS and the ECO stage (sign-off's electrical slack and clocks groups only),8,65314,1.474,0.078,0.000,0.052,0,,8,r23_limits.rst
 r24,3d959f7,make signoff on r23's build (base sign-off whole: open on the bond-pad slew rows alone; own checks and the ECO's spare and XOR checks pass; ECO sign-off stopped) then --release of the base,8,65314,1.474,0.078,0.000,0.052,0,0,8,r24_signoff.rst
-r25,c48364a,search window fix; rebuilt from synthesis from an empty build folder (limits stage run twice) and make signoff's parts: base sign-off whole (open on the bond-pad slew rows alone) with every own check,8,65169,1.475,0.044,0.000,0.027,0,0,8,r25_search_window.rst
+r25,c48364a,search window fix; rebuilt from synthesis from an empty build folder (limits stage run twice) and make signoff's parts: base and ECO sign-off whole (each open on the bond-pad slew rows alone) with every own check,8,65169,1.475,0.044,0.000,0.027,0,0,8,r25_search_window.rst

@@ -40,16 +40,20 @@ for a band B set); the bench case `long_set_b`, added after that run,
 catches it, and the base's mutant check has not yet been run again with it.
 
 The metal-only ECO on r25's base (band B's gain step in Gray code, on
-spares `spare_g068_xnor2_0` and `spare_g068_inv_0`) passes its spare and
-XOR checks; its whole sign-off on r25's databases has not yet been
-recorded, so the ECO rows of `runs/signoff.csv` are still release 1.0's.
+spares `spare_g068_xnor2_0` and `spare_g068_inv_0`) was signed off whole
+on the same commit with the bench that holds `long_set_b`: `SIGNOFF OPEN
+guillemot_eco (not signed off): 30 passed; open: electrical`, open on the
+same bond-pad pins alone, with setup +0.044 ns, hold +0.026 ns, DRC and
+LVS passing and 100% of the control mutants caught by the main bench. Its
+spare, XOR and current-density checks pass.
 
-Closed for release 1.1 on r25's base: timing at every corner in every mode,
-DRC and LVS, every sign-off check but electrical, the committed views and
-every own check with its bad input. Open: the ECO's sign-off, the bond-pad
-slew rows (a sign-off limitation, see Sign-off), mutant 4 (caught only by
-the extra bench), mutant 109 until the mutant check runs with
-`long_set_b`, the utilization of 54.2% against 53%, and the release run
+Closed for release 1.1 on r25's base and ECO: timing at every corner in
+every mode, DRC and LVS, every sign-off check but electrical, the committed
+views and every own check with its bad input. Open: the bond-pad slew rows
+(a sign-off limitation, see Sign-off), mutant 4 (caught only by the extra
+bench), the base's mutant check with `long_set_b` (run in the ECO's, where
+the control set is caught whole), one rtl compare point of the ECO on
+random cycles, the utilization of 54.2% against 53%, and the release run
 itself. The table below gives r25's figures of the base unless it names
 another run; the run's record is `runs/r25_search_window.rst`.
 
@@ -71,12 +75,12 @@ another run; the run's record is `runs/r25_search_window.rst`.
 | DRC, LVS, fill, seal ring | clean | DRC passes with fill, seal ring and the kit's extra rules, no waiver (r25, 3 of 3, 5,446 s); LVS passes (r25, 25 of 25) |
 | Bench, coverage | every run passes on RTL and netlists; 90% of lines and branches | bench 13 of 13 and gatesim 14 of 14 (RTL, synthesized and final netlists) pass (r25); 98.5% of lines and 97.3% of branches (r25) |
 | Mutants | 85% of the draw, 70% of the control set | 90.0% and 95.0% by the main bench alone (r25); survivors 9 and 15 of the draw and 109 of the control set, which the later case `long_set_b` catches (a single-mutant run) |
-| Power | sustained workload, both bands, all lanes, eight packets | 107.3 mW in the bench's window inside a search set with eight trackers in use (39.3 us, r25); the whole workload run gave 95.7 mW on r23's database (r24) |
-| Power grid | IR drop within 1.6% and current density within 70% of the DC limits, at the sustained workload | IR drop 0.52% on VDD and 0.55% on VSS; current density 26.3% of the DC limit at worst, VDD Metal1 (r25) |
+| Power | sustained workload, both bands, all lanes, eight packets | 107.3 mW in the bench's window inside a search set with eight trackers in use (39.3 us, r25, base and ECO); the whole workload run gave 95.7 mW on r23's database (r24) |
+| Power grid | IR drop within 1.6% and current density within 70% of the DC limits, at the sustained workload | IR drop 0.52% on VDD and 0.55% on VSS; current density 26.3% of the DC limit at worst, VDD Metal1 (r25, base and ECO) |
 | Closing round | well under an hour, no router violation or antenna fault | 30.8 minutes, one router call, no violation or antenna fault (r25) |
 | Own checks | each passes, and fails on its bad input | layout, scan shift, four-state, current density, spare cells and ECO XOR pass, and each and the GDS check fail on their bad inputs (r25) |
 | Metal-only ECO | XOR on metal only, spare-cell check | 2 spares of group g068 used, 1,860 left (r25); spare and XOR checks pass and fail on their bad inputs (r25) |
-| Hand-off views | GDS, netlists, SPEF, SDC, LEF, Liberty, spare map, for base and ECO | text views and checksums of r25's databases committed under `views/` (commit c48364a), rebuilt check 9 of 9 in the base (r25) |
+| Hand-off views | GDS, netlists, SPEF, SDC, LEF, Liberty, spare map, for base and ECO | text views and checksums of r25's databases committed under `views/` (commit c48364a), rebuilt check 9 of 9 in each configuration (r25) |
 
 The RTL was frozen at release 1.0, and a logic change after it is made as a
 metal-only ECO with the RTL change as a patch, as the band B gain change
@@ -121,7 +125,7 @@ the same count.
 | `make place` | floorplan, power grid, scan and placement, `build/guillemot/4_place.odb` and timing report |
 | `make final` | clock tree, global and detailed routing, the closing round, the limits stage, `build/guillemot/6_final.odb` and the hand-off views |
 | `make gds` | `build/guillemot/6_final.gds` with seal ring and fill |
-| `make signoff` | the hand-off views, the whole `signoff run` and every own check with its bad input (in run r19, 1 h 38 min of flow to both GDS and 2 h 45 min of sign-off and own checks at 8 threads; in run r24, on a slower machine, the base sign-off alone took 2 h 53 min; in run r25, 3 h 31 min of flow from an empty folder to both GDS, a limits stage run twice included, and 1 h 32 min of base sign-off; sign-off's DRC is its longest check), then the metal-only ECO, its sign-off and its XOR and spare-cell checks; the two sign-off runs go one after the other, since side by side they outgrew 48 GB (run r16); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the hand-off views, the whole `signoff run` and every own check with its bad input (in run r19, 1 h 38 min of flow to both GDS and 2 h 45 min of sign-off and own checks at 8 threads; in run r24, on a slower machine, the base sign-off alone took 2 h 53 min; in run r25, 3 h 31 min of flow from an empty folder to both GDS, a limits stage run twice included, 1 h 32 min of base sign-off and 1 h 19 min of the ECO's; sign-off's DRC is its longest check), then the metal-only ECO, its sign-off and its XOR and spare-cell checks; the two sign-off runs go one after the other, since side by side they outgrew 48 GB (run r16); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make eco` | the metal-only ECO (band B's gain step in Gray code) on the final database, `build/guillemot_eco/6_final.gds` |
 | `make views` | the hand-off views in `build/guillemot/views/` (`make views-eco` for the ECO), listed in the integration notes; `make signoff` writes both first |
 | `make views-commit` | copies the text views and checksums of both into `views/`, whose files sign-off's rebuilt check compares with the views just built |
