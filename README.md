@@ -41,7 +41,7 @@ catches it, and the base's mutant check has not yet been run again with it.
 
 The metal-only ECO on r25's base (band B's gain step in Gray code, on
 spares `spare_g068_xnor2_0` and `spare_g068_inv_0`) was signed off whole
-on the same commit with the bench that holds `long_set_b`: `SIGNOFF OPEN
+on commit d92e07d (r25's views, and the bench with `long_set_b`): `SIGNOFF OPEN
 guillemot_eco (not signed off): 30 passed; open: electrical`, open on the
 same bond-pad pins alone, with setup +0.044 ns, hold +0.026 ns, DRC and
 LVS passing and 100% of the control mutants caught by the main bench. Its
